@@ -1,0 +1,32 @@
+// Simulation model of the two-port register file macro with the pins of its LEF view.
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic        wclk,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // READ PORT
+  // The read output holds its value in cycles without a read.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // WRITE PORT
+  // A read of the address written at the same edge returns the old word.
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
