@@ -4,8 +4,10 @@ Palembang-TRF interface
 The block ``trf`` has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Every port below is sampled or driven on the rising edge of ``clk``.
 A transfer on a valid/ready channel happens at a rising edge where both are high.
-Once the block raises a valid, it holds the valid and the payload unchanged until
-the transfer, except when its internal reset starts.
+Once the block raises a valid on a valid/ready channel, it holds the valid and
+the payload unchanged until the transfer, except when its internal reset starts.
+The A and B channels of the array port have no ready and carry one row per
+cycle of valid.
 
 Parameters
 ----------
@@ -14,7 +16,7 @@ Parameters
 Parameter         Default Meaning
 ================= ======= =====================================================
 ``LANES``         16      FP32 adders in the accumulate lanes (4, 8 or 16)
-``ARRAY_LATENCY`` 8       Cycles from an A row on the array port to its sum
+``ARRAY_LATENCY`` 8       Cycles from an A row on the array port to its sum (built and verified at 8)
 ================= ======= =====================================================
 
 Ports
@@ -192,7 +194,8 @@ The block keeps these rules, and the array may rely on them:
 - An A row names a buffer only after all 16 rows of that buffer's latest B phase
   have been sent.
 - A B row is sent to a buffer only after the sum of every A row that named the
-  buffer before has been returned.
+  buffer before has been returned: at the earliest in the cycle after the last
+  such sum is on ``array_sum_data``.
 - An A row and a B row may be sent in the same cycle, to different buffers.
 
 B buffer reuse
@@ -210,6 +213,12 @@ With the B phase skipped, A in one group and C in the other, a pass sends one A
 row every 16/``LANES`` cycles. Consecutive passes follow with no gap when their
 operands are ready. A ``LOAD`` into a tile of the group that A is read from
 runs under a pass.
+
+A C that lies in A's group is moved to the other group by its next ``MMA``,
+which runs at half rate because it reads A and the old C from one group. The
+pass after it may fill the idle read slots of the moving pass and then wait
+for that pass's last C read, so it can pause once for at most 6 cycles. Every
+later pass on that C runs at full rate.
 
 Reset
 -----
