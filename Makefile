@@ -1,0 +1,73 @@
+include tools/tools.mk
+
+DESIGN = trf
+BUILD = build/$(DESIGN)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+SDC_FUNC = constraints/trf_func.sdc
+SDC_SHIFT = constraints/trf_shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/trf_common.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all test synth equiv bench fp32 early signoff clean FORCE
+
+all: synth
+
+# STAMPS
+# A stamp holds the sha256 of its stage's inputs and is rewritten only when that changes, so a stage is redone when
+# the content of its inputs changes and not when only their dates do.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_module.txt &: $(SYNTH_DIR)/inputs.sha256
+	@rm -f $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_module.txt
+	$(SYNTH) $(DESIGN) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells_by_module.txt
+
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+EQUIV_DIR = $(BUILD)/equiv
+
+$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
+	@touch $@
+
+equiv: $(EQUIV_DIR)/synth.pass
+
+# PLACE AND ROUTE
+-include flow/flow.mk
+
+# SIMULATION
+# The test command of the README: every bench run at 16 lanes and the FP32 model check.
+test: bench fp32
+
+bench:
+	tests/run_bench.sh
+
+fp32:
+	tests/fp32/run.sh
+
+# SIGN-OFF
+early: $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST)
+
+signoff:
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

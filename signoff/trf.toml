@@ -1,0 +1,57 @@
+include = "signoff/trf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/trf/synth/trf.v"
+def = "build/trf/final/trf.def"
+gds = "build/trf/final/trf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trf_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL leaves scan_in unread and ties scan_out low. The flops are swapped for scan flops and stitched into chains after placement."
+
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 15.320, 5.205], ["M9", 15.320, 7.205], ["M9", 15.320, 9.205], ["M9", 15.320, 11.205], ["M9", 15.320, 13.205], ["M9", 15.320, 15.205], ["M9", 15.320, 17.205], ["M9", 15.320, 19.205], ["M9", 15.320, 21.205],
+  ["M9", 15.320, 55.205], ["M9", 15.320, 57.205], ["M9", 15.320, 59.205], ["M9", 15.320, 61.205], ["M9", 15.320, 63.205], ["M9", 15.320, 65.205], ["M9", 15.320, 67.205], ["M9", 15.320, 69.205], ["M9", 15.320, 71.205],
+  ["M9", 65.320, 5.205], ["M9", 65.320, 7.205], ["M9", 65.320, 9.205], ["M9", 65.320, 11.205], ["M9", 65.320, 13.205], ["M9", 65.320, 15.205], ["M9", 65.320, 17.205], ["M9", 65.320, 19.205], ["M9", 65.320, 21.205],
+  ["M9", 65.320, 55.205], ["M9", 65.320, 57.205], ["M9", 65.320, 59.205], ["M9", 65.320, 61.205], ["M9", 65.320, 63.205], ["M9", 65.320, 65.205], ["M9", 65.320, 67.205], ["M9", 65.320, 69.205], ["M9", 65.320, 71.205],
+  ["M9", 115.320, 5.205], ["M9", 115.320, 7.205], ["M9", 115.320, 9.205], ["M9", 115.320, 11.205], ["M9", 115.320, 13.205], ["M9", 115.320, 15.205], ["M9", 115.320, 17.205], ["M9", 115.320, 19.205], ["M9", 115.320, 21.205],
+  ["M9", 115.320, 55.205], ["M9", 115.320, 57.205], ["M9", 115.320, 59.205], ["M9", 115.320, 61.205], ["M9", 115.320, 63.205], ["M9", 115.320, 65.205], ["M9", 115.320, 67.205], ["M9", 115.320, 69.205], ["M9", 115.320, 71.205],
+  ["M9", 165.320, 5.205], ["M9", 165.320, 7.205], ["M9", 165.320, 9.205], ["M9", 165.320, 11.205], ["M9", 165.320, 13.205], ["M9", 165.320, 15.205], ["M9", 165.320, 17.205], ["M9", 165.320, 19.205], ["M9", 165.320, 21.205],
+  ["M9", 165.320, 55.205], ["M9", 165.320, 57.205], ["M9", 165.320, 59.205], ["M9", 165.320, 61.205], ["M9", 165.320, 63.205], ["M9", 165.320, 65.205], ["M9", 165.320, 67.205], ["M9", 165.320, 69.205], ["M9", 165.320, 71.205],
+  ["M9", 215.320, 5.205], ["M9", 215.320, 7.205], ["M9", 215.320, 9.205], ["M9", 215.320, 11.205], ["M9", 215.320, 13.205], ["M9", 215.320, 15.205], ["M9", 215.320, 17.205], ["M9", 215.320, 19.205], ["M9", 215.320, 21.205],
+  ["M9", 215.320, 55.205], ["M9", 215.320, 57.205], ["M9", 215.320, 59.205], ["M9", 215.320, 61.205], ["M9", 215.320, 63.205], ["M9", 215.320, 65.205], ["M9", 215.320, 67.205], ["M9", 215.320, 69.205], ["M9", 215.320, 71.205],
+  ["M9", 265.320, 5.205], ["M9", 265.320, 7.205], ["M9", 265.320, 9.205], ["M9", 265.320, 11.205], ["M9", 265.320, 13.205], ["M9", 265.320, 15.205], ["M9", 265.320, 17.205], ["M9", 265.320, 19.205], ["M9", 265.320, 21.205],
+  ["M9", 265.320, 55.205], ["M9", 265.320, 57.205], ["M9", 265.320, 59.205], ["M9", 265.320, 61.205], ["M9", 265.320, 63.205], ["M9", 265.320, 65.205], ["M9", 265.320, 67.205], ["M9", 265.320, 69.205], ["M9", 265.320, 71.205],
+]
+sources.VSS = [
+  ["M9", 40.320, 5.205], ["M9", 40.320, 7.205], ["M9", 40.320, 9.205], ["M9", 40.320, 11.205], ["M9", 40.320, 13.205], ["M9", 40.320, 15.205], ["M9", 40.320, 17.205], ["M9", 40.320, 19.205], ["M9", 40.320, 21.205],
+  ["M9", 40.320, 55.205], ["M9", 40.320, 57.205], ["M9", 40.320, 59.205], ["M9", 40.320, 61.205], ["M9", 40.320, 63.205], ["M9", 40.320, 65.205], ["M9", 40.320, 67.205], ["M9", 40.320, 69.205], ["M9", 40.320, 71.205],
+  ["M9", 90.320, 5.205], ["M9", 90.320, 7.205], ["M9", 90.320, 9.205], ["M9", 90.320, 11.205], ["M9", 90.320, 13.205], ["M9", 90.320, 15.205], ["M9", 90.320, 17.205], ["M9", 90.320, 19.205], ["M9", 90.320, 21.205],
+  ["M9", 90.320, 55.205], ["M9", 90.320, 57.205], ["M9", 90.320, 59.205], ["M9", 90.320, 61.205], ["M9", 90.320, 63.205], ["M9", 90.320, 65.205], ["M9", 90.320, 67.205], ["M9", 90.320, 69.205], ["M9", 90.320, 71.205],
+  ["M9", 140.320, 5.205], ["M9", 140.320, 7.205], ["M9", 140.320, 9.205], ["M9", 140.320, 11.205], ["M9", 140.320, 13.205], ["M9", 140.320, 15.205], ["M9", 140.320, 17.205], ["M9", 140.320, 19.205], ["M9", 140.320, 21.205],
+  ["M9", 140.320, 55.205], ["M9", 140.320, 57.205], ["M9", 140.320, 59.205], ["M9", 140.320, 61.205], ["M9", 140.320, 63.205], ["M9", 140.320, 65.205], ["M9", 140.320, 67.205], ["M9", 140.320, 69.205], ["M9", 140.320, 71.205],
+  ["M9", 190.320, 5.205], ["M9", 190.320, 7.205], ["M9", 190.320, 9.205], ["M9", 190.320, 11.205], ["M9", 190.320, 13.205], ["M9", 190.320, 15.205], ["M9", 190.320, 17.205], ["M9", 190.320, 19.205], ["M9", 190.320, 21.205],
+  ["M9", 190.320, 55.205], ["M9", 190.320, 57.205], ["M9", 190.320, 59.205], ["M9", 190.320, 61.205], ["M9", 190.320, 63.205], ["M9", 190.320, 65.205], ["M9", 190.320, 67.205], ["M9", 190.320, 69.205], ["M9", 190.320, 71.205],
+  ["M9", 240.320, 5.205], ["M9", 240.320, 7.205], ["M9", 240.320, 9.205], ["M9", 240.320, 11.205], ["M9", 240.320, 13.205], ["M9", 240.320, 15.205], ["M9", 240.320, 17.205], ["M9", 240.320, 19.205], ["M9", 240.320, 21.205],
+  ["M9", 240.320, 55.205], ["M9", 240.320, 57.205], ["M9", 240.320, 59.205], ["M9", 240.320, 61.205], ["M9", 240.320, 63.205], ["M9", 240.320, 65.205], ["M9", 240.320, 67.205], ["M9", 240.320, 69.205], ["M9", 240.320, 71.205],
+  ["M9", 290.320, 5.205], ["M9", 290.320, 7.205], ["M9", 290.320, 9.205], ["M9", 290.320, 11.205], ["M9", 290.320, 13.205], ["M9", 290.320, 15.205], ["M9", 290.320, 17.205], ["M9", 290.320, 19.205], ["M9", 290.320, 21.205],
+  ["M9", 290.320, 55.205], ["M9", 290.320, 57.205], ["M9", 290.320, 59.205], ["M9", 290.320, 61.205], ["M9", 290.320, 63.205], ["M9", 290.320, 65.205], ["M9", 290.320, 67.205], ["M9", 290.320, 69.205], ["M9", 290.320, 71.205],
+]
