@@ -1,0 +1,136 @@
+source flow/settings.tcl
+
+# NETLIST
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_master [[ord::get_db] findMaster ${scan_flop}_R]
+
+proc master_area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+# AREA OF THE SCAN NETLIST
+# Flops are counted at the scan flop's size, because the swap comes after the
+# floorplan and the outline must hold the scan netlist.
+set cell_area 0.0
+set sram_area 0.0
+set flop_count 0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {$master_name eq $sram_master} {
+    lappend srams $inst
+    set sram_area [expr {$sram_area + [master_area $master]}]
+  } elseif {[string match $scan_swap_pattern $master_name]} {
+    incr flop_count
+    set cell_area [expr {$cell_area + [master_area $scan_master]}]
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+    error "$master_name on [$inst getName] has no scan twin in the flow"
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+if {[llength $srams] != 2 * $slice_count} {
+  error "found [llength $srams] instances of $sram_master, expected [expr {2 * $slice_count}]"
+}
+
+# OUTLINE
+set row_site [$scan_master getSite]
+set site_width [expr {double([$row_site getWidth]) / $dbu}]
+set row_height [expr {double([$row_site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
+set row_count [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_height [expr {$row_count * $row_height}]
+set site_count [expr {round($aspect_ratio * $core_height / $site_width)}]
+set core_width [expr {$site_count * $site_width}]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# BANDS AND SLICES
+set sram_cell [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$sram_cell getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_cell getHeight]) / $dbu}]
+set middle_depth [expr {$sram_height + 2 * $sram_margin_y}]
+set south_depth [expr {($core_height - $middle_depth) * (1.0 - $north_band_share)}]
+set north_depth [expr {$core_height - $middle_depth - $south_depth}]
+set slice_width [expr {($core_width - $west_end_length) / $slice_count}]
+
+# SRAM PLACEMENT
+# Slice k holds SRAM k of both groups. Group 0 is mirrored so that its pins
+# face east into the channel, and group 1 faces west into the same channel.
+# The y origin sits on a multiple of the M4 pitch to put the pins on tracks.
+set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+set sram_y [expr {$m4_pitch * round(($south_depth + $sram_margin_y) / $m4_pitch)}]
+set placed {}
+foreach inst $srams {
+  set name [$inst getName]
+  if {![regexp {group_?(\d+)\D+(\d+)} $name -> group slice] || $group > 1 || $slice >= $slice_count} {
+    error "cannot tell group and slice from $name"
+  }
+  if {[dict exists $placed $group,$slice]} {
+    error "$name and [dict get $placed $group,$slice] both claim group $group slice $slice"
+  }
+  dict set placed $group,$slice $name
+  set slice_x [expr {$west_end_length + $slice * $slice_width}]
+  if {$group == 0} {
+    set x [expr {$slice_x + $sram_outer_gap}]
+    set orientation MY
+  } else {
+    set x [expr {$slice_x + $slice_width - $sram_outer_gap - $sram_width}]
+    set orientation R0
+  }
+  set x [expr {$site_width * round($x / $site_width)}]
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS AND KEEP-OUTS
+# The halo takes the rows off around every SRAM, including the 1 um gap
+# between back-to-back SRAMs, so no short row is left there without a tap.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+
+# REPORT
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set tap_area [expr {$tap_area + [master_area [$inst getMaster]]}]
+  }
+}
+set die [expr {$core_width * $core_height}]
+file mkdir [stage_dir floorplan]
+set report [open [stage_dir floorplan]/floorplan.rpt w]
+puts $report [format "die            %.3f x %.3f um (%d rows, %d sites)" $core_width $core_height $row_count $site_count]
+puts $report [format "aspect         %.3f" [expr {$core_width / $core_height}]]
+puts $report [format "scan cells     %.1f um2 (%d flops at %s)" $cell_area $flop_count $scan_flop]
+puts $report [format "srams          %.1f um2" $sram_area]
+puts $report [format "taps           %.1f um2" $tap_area]
+puts $report [format "utilization    %.2f %% (scan netlist and SRAMs)" [expr {100.0 * ($cell_area + $sram_area) / $die}]]
+puts $report [format "with taps      %.2f %%" [expr {100.0 * ($cell_area + $sram_area + $tap_area) / $die}]]
+puts $report [format "west end       x 0 to %.3f" $west_end_length]
+puts $report [format "south band     y 0 to %.3f" $south_depth]
+puts $report [format "middle band    y %.3f to %.3f" $south_depth [expr {$south_depth + $middle_depth}]]
+puts $report [format "north band     y %.3f to %.3f (%.3f deep)" [expr {$south_depth + $middle_depth}] $core_height $north_depth]
+puts $report [format "slice width    %.3f" $slice_width]
+foreach key [lsort -dictionary [dict keys $placed]] {
+  set inst [$block findInst [dict get $placed $key]]
+  set box [$inst getBBox]
+  puts $report [format "sram %-4s %-4s x %8.3f y %8.3f  %s" $key [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getName]]
+}
+close $report
+
+save_stage floorplan
