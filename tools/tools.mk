@@ -13,6 +13,7 @@ PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 # SIMULATION
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
+SIM_CHECK = poppy sim --threads 1 --build-threads 4
 
 # EQUIVALENCE
 EQUIV = eqcheck
@@ -49,4 +50,4 @@ cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail 
 endef
 comma = ,
 
-export SYNTH PNR PNR_THREADS SIM SIM_VERILATE EQUIV EQUIV_THREADS
+export SYNTH PNR PNR_THREADS SIM SIM_VERILATE SIM_CHECK EQUIV EQUIV_THREADS
