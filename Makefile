@@ -50,6 +50,9 @@ equiv: $(EQUIV_DIR)/synth.pass
 # PLACE AND ROUTE
 -include flow/flow.mk
 
+# OWN CHECKS
+include tests/checks.mk
+
 # SIMULATION
 # The test command of the README: every bench run at 16 lanes and the FP32 model check.
 test: bench fp32
