@@ -42,6 +42,8 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=addressing",
       "+test=stores",
       "+test=fp32",

@@ -217,8 +217,8 @@ runs under a pass.
 A C that lies in A's group is moved to the other group by its next ``MMA``,
 which runs at half rate because it reads A and the old C from one group. The
 pass after it may fill the idle read slots of the moving pass and then wait
-for that pass's last C read, so it can pause once for at most 6 cycles. Every
-later pass on that C runs at full rate.
+for that pass's last C read, so one of its A rows can come up to 10 cycles
+after the one before. Every later pass on that C runs at full rate.
 
 Reset
 -----
