@@ -805,6 +805,34 @@ module trf_tb;
     wait_cycles(60);
     set_ready(cache.store_ready, READY_RANDOM, 90, 10, 100, 200);
     check_tiles();
+
+    // a zero tile takes no read slot, so its rows pass while both ports are busy
+    set_ready(cache.store_ready, READY_ALWAYS);
+    set_ready(cache.request_ready, READY_ALWAYS);
+    send_shapes(16, 64);
+    send(op_load(7, 64'h0000_0000_0009_4000, 32'd64));
+    send(op_load(2, 64'h0000_0000_0009_4400, 32'd64));
+    send(op_load(3, 64'h0000_0000_0009_4800, 32'd64));
+    send(op_mma(0, 2, 7));
+    send(op_mma(1, 3, 7));
+    wait_idle();
+    begin
+      longint unsigned rows_wanted;
+      int waited;
+      rows_wanted = cache.store_count + 16;
+      send(op_mma(0, 2, 7));
+      send(op_mma(1, 3, 7));
+      send(op_store(5, 64'h0000_0000_0009_5000, 32'd64));
+      for (int k = 0; k < 6; k++)
+        send(op_mma(k % 2, 2 + k % 2, 7));
+      for (waited = 0; cache.store_count < rows_wanted && waited < 2000; waited++)
+        @(negedge clk);
+      if (model.a_rows.size() == 0)
+        report_error($sformatf("rows of a zero tile done after %0d cycles, when the passes had ended", waited));
+      else
+        $display("zero tile stored in %0d cycles, %0d A rows still to come", waited, model.a_rows.size());
+    end
+    check_tiles();
   endtask
 
   // FP32 CORNERS
@@ -897,6 +925,22 @@ module trf_tb;
         end
       end
       fp_round(words, round % 2, 2 + round % 2);
+    end
+
+    // cancellation that leaves one fraction bit, each bit in every column
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 256; k++) begin
+        logic sign;
+        logic [7:0] exponent;
+        logic [31:0] larger;
+        logic [31:0] smaller;
+        sign = 1'(k / 16);
+        exponent = 8'(60 + 4 * (k / 16) + round);
+        larger = {sign, exponent, 23'd1 << ((k / 16 + k % 16 + 16 * round) % 23)};
+        smaller = {!sign, exponent, 23'd0};
+        words[k] = (round == 0) ? {larger, smaller} : {smaller, larger};
+      end
+      fp_round(words, round, 2 + round);
     end
 
     // accumulation into a C that holds earlier sums, and a partial last word
@@ -1039,6 +1083,47 @@ module trf_tb;
     send(op_mma(4, 5, 7));
     send(op_mma(0, 3, 7));
     send(op_mma(1, 5, 7));
+    check_tiles();
+
+    // R5: a tile zeroed while a waiting MMA still has two reads of it
+    reset_dut();
+    for (int t = 1; t < 8; t++)
+      send(op_load(t, 64'h0000_0000_001A_0000 + 64'(t) * 64'h400, 32'd64));
+    wait_idle();
+    for (int t = 1; t < 8; t++) begin
+      // The MMA reads T as A and B but waits for its slow C. The sources fill
+      // group 0 in order, so a tile freed at the ZERO would be the first free
+      // one there and the next load would overwrite it before the MMA reads it.
+      // The load is offered a few cycles after the ZERO has been accepted, so
+      // that its choice of tile comes after any free that the ZERO caused.
+      set_latency(150, 180);
+      send(op_load(0, 64'h0000_0000_001A_4000 + 64'(t) * 64'h400, 32'd64));
+      send(op_mma(0, t, t));
+      send(op_zero(t));
+      while (op_queue.size() != 0 || op_valid)
+        @(negedge clk);
+      wait_cycles(8);
+      send(op_load(t, 64'h0000_0000_001A_8000 + 64'(t) * 64'h400, 32'd64));
+      wait_idle();
+      set_latency(6, 14);
+      send(op_load(t, 64'h0000_0000_001A_0000 + 64'(t) * 64'h400, 32'd64));
+      wait_idle();
+    end
+    check_tiles();
+
+    // R1: the record of a B in group 1 goes stale when that tile is freed
+    // T1 is an accumulator, so it and the next C (T3) lie in group 1. Once T1
+    // is freed, the load of T3 takes its physical tile, and the last MMA must
+    // send a B phase.
+    send_shapes(16, 64);
+    send(op_load(2, 64'h0000_0000_001B_0000, 32'd64));
+    send(op_load(7, 64'h0000_0000_001B_0400, 32'd64));
+    send(op_mma(1, 2, 7));
+    send(op_mma(3, 2, 1));
+    send(op_zero(1));
+    wait_idle();
+    send(op_load(3, 64'h0000_0000_001B_0800, 32'd64));
+    send(op_mma(4, 2, 3));
     check_tiles();
   endtask
 
