@@ -49,6 +49,7 @@ equiv: $(EQUIV_DIR)/synth.pass
 
 # PLACE AND ROUTE
 -include flow/flow.mk
+include flow/views.mk
 
 # OWN CHECKS
 include tests/checks.mk
@@ -67,8 +68,13 @@ fp32:
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST)
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# From a clean checkout: every stage to GDS with the ECO, the hand-off views, the sign-off command, then the own
+# checks on the final database and their bad inputs. The own checks run even when sign-off fails.
+SIGNOFF_JOBS = 8
+signoff: route views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) checks checks-bad floorplan-check flow-check CHECK_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -6,11 +6,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # FANOUT TREES
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB\d|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 proc is_inverter {inst} {
-  return [string match INV* [[$inst getMaster] getName]]
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc output_iterm {inst} {

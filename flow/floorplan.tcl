@@ -74,6 +74,23 @@ set slice_width [expr {($core_width - $west_end_length) / $slice_count}]
 # The y origin sits on a multiple of the M4 pitch to put the pins on tracks.
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set sram_y [expr {$m4_pitch * round(($south_depth + $sram_margin_y) / $m4_pitch)}]
+
+# The x origin is the site, within four of the slice's own, that keeps the
+# pin column farthest from an M5 track. Where a track runs over the pins,
+# the router drops vias on them, and their M4 enclosure breaks the spacing
+# to the supply stripes that start 24 nm inside the SRAM.
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [expr {double($m5_origin) / $dbu}]
+set m5_step [expr {double($m5_step) / $dbu}]
+set pin_box [lindex [[lindex [[$sram_cell findMTerm rdata_out\[0\]] getMPins] 0] getGeometry] 0]
+set pin_west [expr {double([$pin_box xMin]) / $dbu}]
+set pin_east [expr {double([$pin_box xMax]) / $dbu}]
+proc track_clearance {pin_centre} {
+  set offset [expr {fmod($pin_centre - $::m5_origin, $::m5_step)}]
+  return [expr {min($offset, $::m5_step - $offset)}]
+}
+
 set placed {}
 foreach inst $srams {
   set name [$inst getName]
@@ -92,7 +109,21 @@ foreach inst $srams {
     set x [expr {$slice_x + $slice_width - $sram_outer_gap - $sram_width}]
     set orientation R0
   }
-  set x [expr {$site_width * round($x / $site_width)}]
+  set nearest [expr {round($x / $site_width)}]
+  set best {}
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
+    set candidate [expr {$site_width * ($nearest + $shift)}]
+    if {$orientation eq "MY"} {
+      set pin_centre [expr {$candidate + $sram_width - ($pin_west + $pin_east) / 2}]
+    } else {
+      set pin_centre [expr {$candidate + ($pin_west + $pin_east) / 2}]
+    }
+    set clearance [track_clearance $pin_centre]
+    if {$best eq {} || $clearance > [lindex $best 1] + 1e-6} {
+      set best [list $candidate $clearance]
+    }
+  }
+  set x [lindex $best 0]
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

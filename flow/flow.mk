@@ -5,10 +5,12 @@ SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 PNR ?= openroad -no_init -no_splash -exit
 IMAGE_TOOL ?= openroad -no_init -no_splash -exit
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_BUILD = $(BUILD)
-FLOW_STAGES = floorplan pdn pins scan gplace clone stitch dplace
+FLOW_STAGES = floorplan pdn pins scan gplace clone stitch dplace cts grt drt finish eco
 FLOW_SETTINGS = flow/settings.tcl
+FINAL_DIR = $(FLOW_BUILD)/final
 
 export FLOW_BUILD
 export FLOW_NETLIST = $(SYNTH_NETLIST)
@@ -41,6 +43,18 @@ $(FLOW_BUILD)/stitch/inputs.sha256: flow/stitch.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
 	$(stamp)
 $(FLOW_BUILD)/dplace/inputs.sha256: flow/dplace.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/stitch/$(DESIGN).odb FORCE
 	$(stamp)
+$(FLOW_BUILD)/cts/inputs.sha256: flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/dplace/$(DESIGN).odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/grt/inputs.sha256: flow/grt.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/drt/inputs.sha256: flow/drt.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/grt/$(DESIGN).odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/finish/inputs.sha256: flow/finish.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/drt/$(DESIGN).odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/finish/$(DESIGN).odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/gds/inputs.sha256: flow/gds.py $(FINAL_DIR)/$(DESIGN).def FORCE
+	$(stamp)
 
 # STAGES
 $(FLOW_BUILD)/%/$(DESIGN).odb: PNR_THREADS = 8
@@ -50,9 +64,24 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/$(stage)/$(DESIGN).odb): $(FLOW_BUI
 	@start=$$(date +%s); $(PNR) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }; \
 	  echo "$* took $$(( $$(date +%s) - start )) s"
 
-.PHONY: floorplan pdn pins scan gplace clone stitch dplace place layout-image floorplan-check
+# The ECO stage writes the final database, DEF and netlist beside its own.
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v: $(FLOW_BUILD)/eco/$(DESIGN).odb
+	@test -f $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
+
+# The SRAMs have no layout, so the merge keeps them as cells of their LEF
+# pins.
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/gds/inputs.sha256
+	@rm -f $@
+	@echo "gds started $$(date +%T)"
+	@start=$$(date +%s); $(GDS_PYTHON) flow/gds.py $(FINAL_DIR)/$(DESIGN).def $@ > $(FLOW_BUILD)/gds/gds.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/gds/gds.log; exit 1; }; \
+	  echo "gds took $$(( $$(date +%s) - start )) s"
+
+.PHONY: $(FLOW_STAGES) gds place route layout-image route-image floorplan-check flow-check
 $(FLOW_STAGES): %: $(FLOW_BUILD)/%/$(DESIGN).odb
 place: dplace
+gds: $(FINAL_DIR)/$(DESIGN).gds
+route: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds
 
 # PICTURES
 # The placer draws none, so the pictures come from OpenROAD's viewer, read
@@ -61,9 +90,20 @@ $(FLOW_BUILD)/dplace/$(DESIGN).png: flow/image.tcl $(FLOW_BUILD)/dplace/$(DESIGN
 	IMAGE_STAGE=dplace QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(FLOW_BUILD)/dplace/image.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/dplace/image.log; exit 1; }
 layout-image: $(FLOW_BUILD)/dplace/$(DESIGN).png
 
+$(FINAL_DIR)/$(DESIGN).png: flow/image.tcl $(FINAL_DIR)/$(DESIGN).def
+	IMAGE_STAGE=final IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
+route-image: $(FINAL_DIR)/$(DESIGN).png
+
 # CHECKS
 floorplan-check: $(FLOW_BUILD)/dplace/$(DESIGN).odb
 	CHECK_DEF=$(FLOW_BUILD)/dplace/$(DESIGN).def $(PNR) tests/floorplan_check.tcl
 	PNR="$(PNR)" tests/floorplan_check_bad.sh $(FLOW_BUILD)/dplace/$(DESIGN).def
+
+# The placed and the routed design, then the bad inputs that the check must
+# reject.
+flow-check: $(FLOW_BUILD)/dplace/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_BUILD)/dplace/$(DESIGN).def $(PNR) tests/flow_check.tcl
+	CHECK_STAGE=routed CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def $(PNR) tests/flow_check.tcl
+	PNR="$(PNR)" tests/flow_check_bad.sh $(FLOW_BUILD)/dplace/$(DESIGN).def
 
 FORCE:

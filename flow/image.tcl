@@ -8,9 +8,18 @@ set stage $::env(IMAGE_STAGE)
 read_def [stage_dir $stage]/$design.def
 
 # The supply grid covers the cells, so it is left out of every picture.
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
 set hide_grid [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-save_image -width 2400 {*}$hide_grid [stage_dir $stage]/$design.png
-save_image -width 2400 {*}$hide_grid -display_option [list "Heat Maps/Placement Density" true] \
-  [stage_dir $stage]/${design}_density.png
-save_image -width 2400 {*}$hide_grid -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
-  [stage_dir $stage]/${design}_congestion.png
+save_image -width $width {*}$hide_grid [stage_dir $stage]/$design.png
+
+# HEAT MAPS
+# A routed layout gets the plain picture only.
+if {$stage ne "final"} {
+  save_image -width $width {*}$hide_grid -display_option [list "Heat Maps/Placement Density" true] \
+    [stage_dir $stage]/${design}_density.png
+  save_image -width $width {*}$hide_grid -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
+    [stage_dir $stage]/${design}_congestion.png
+}

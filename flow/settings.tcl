@@ -22,8 +22,8 @@ set sram_master fakeregfile_128x64
 lappend cell_lefs $lef_dir/$sram_master.lef
 set site asap7sc7p5t
 
-# Slow corner only: SS, 0.63 V, 100 C. The SRAM model is last because the
-# first library sets the units.
+# Slow corner: SS, 0.63 V, 100 C. The SRAM model is last because the first
+# library sets the units.
 set slow_libs {}
 foreach vt {RVT LVT SLVT} {
   foreach family {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
@@ -33,6 +33,10 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 lappend slow_libs $lib_dir/$sram_master.lib
+
+# Fast corner: FF, 0.77 V, 0 C. The SRAM has one view, which serves both.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 # Repairs may not add SLVT cells, which synthesis budgets for leakage.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL* *_ASAP7_75t_SL}
 
@@ -61,7 +65,7 @@ set sram_strap_pitch 2.4
 set sram_grid_halo 0.3           ;# core straps stop this close to an SRAM
 set m7_width 0.288
 set m7_pitch 5.0
-set m8_width 1.6
+set m8_width 1.5                ;# leaves the 1.0 um that M8 needs beside a strap over 1 um wide
 set m8_pitch 5.0
 set m9_width 1.6
 set m9_pitch 10.0
@@ -81,7 +85,8 @@ set chain_end_reach 120.0
 
 # CLONING
 set clone_name_patterns {*_rot* *_group* *_valid* *_wen*}
-set clone_max_fanout 32
+# One below the limit of 32, because stitching later adds the next flop's scan input to every clone.
+set clone_max_fanout 31
 set clone_max_span 150.0
 set clone_target_span 60.0
 set clone_inverter INVx2_ASAP7_75t_R
@@ -94,6 +99,35 @@ set sram_power 0.0015
 # PLACEMENT
 set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
+
+# TIMING REPAIR
+set hold_margin 10
+set eco_setup_margin 3          ;# ps kept by the ECO for the new wires of touched nets
+set eco_hold_margin 3           ;# ps, so the ECO pads little beyond the misses
+
+# GLOBAL ROUTE
+# Share of each layer's tracks kept back from the global router. The M7
+# straps take about 15% of that layer, which the router does not see, and
+# M2 also carries the pin access of every cell.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.3}
+set setup_limit_for_routing -35.0   ;# ps at SS, 5% of the period
+
+# FILL
+# Fillers of every Vt, since a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # STAGES
 proc stage_dir {stage} {
@@ -111,6 +145,43 @@ proc open_stage {previous} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# Stages from the clock tree on time setup at SS and hold at FF in one
+# session, with the tree's wires estimated on the clock layer. Behind a
+# built tree the port budgets count from the registers' mean clock arrival,
+# which needs the wires, so the constraints are read again once the wires
+# are estimated (parasitics placement or global_routing).
+proc open_corners {previous {parasitics none}} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db [stage_dir $previous]/$::design.odb
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+    read_constraints
+  }
+}
+
+# The functional constraints hold scan_en at 0. Behind the tree the flow
+# leaves it free, so that hold repair also covers the paths from scan_en,
+# which the shift mode times. Their setup belongs to the shift mode's 5 ns
+# and is not timed here.
+proc read_constraints {} {
+  read_sdc $::func_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -121,4 +192,132 @@ proc save_stage {stage} {
   file mkdir [stage_dir $stage]
   write_db [stage_dir $stage]/$::design.odb
   write_def [stage_dir $stage]/$::design.def
+}
+
+# Setup at SS, hold at FF, area and cells by Vt, with the stage's own lines
+# (overflow, DRC) after them. Taps and fill are not counted as cells.
+proc write_summary {stage {extra {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts {RVT 0 LVT 0 SLVT 0}
+  set cell_count 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+      dict incr counts [dict get {R RVT L LVT SL SLVT} $flavor]
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+  set file [open [stage_dir $stage]/summary.rpt w]
+  puts $file [format "%-20s %10.1f ps" "setup slack SS" [worst_slack -max -scene slow]]
+  puts $file [format "%-20s %10.1f ps" "setup TNS SS" [total_negative_slack -max -scene slow]]
+  puts $file [format "%-20s %10.1f ps" "hold slack FF" [worst_slack -min -scene fast]]
+  puts $file [format "%-20s %10.1f ps" "hold TNS FF" [total_negative_slack -min -scene fast]]
+  puts $file [format "%-20s %10.1f ps" "hold slack SS" [worst_slack -min -scene slow]]
+  puts $file [format "%-20s %10.0f um2" "cell area" $cell_area]
+  puts $file [format "%-20s %10.1f %%" "cell share of core" [expr {100.0 * $cell_area / $core_area}]]
+  puts $file [format "%-20s %10d" "cells" $cell_count]
+  foreach flavor {RVT LVT SLVT} {
+    puts $file [format "%-20s %10d  %5.1f %%" $flavor [dict get $counts $flavor] \
+      [expr {100.0 * [dict get $counts $flavor] / $cell_count}]]
+  }
+  foreach line $extra {
+    puts $file $line
+  }
+  close $file
+}
+
+# CLOCK REPORT
+# Midway between early and late arrival of the rising clock edge at a pin.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin] in $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Latency of the registers at each corner, how far the registers on port
+# paths lie from their mean, and how far each SRAM clock pin leads the
+# registers that drive its inputs. Clock gates and SRAMs are no registers
+# here.
+proc write_clock_report {path} {
+  set registers {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell_name [get_property [$pin instance] ref_name]
+    if {$cell_name ne $::sram_master && ![string match ICG* $cell_name]} {
+      dict set registers [get_full_name $pin] $pin
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {[get_property $pin is_port]} continue
+    set clock_pin [get_full_name [$pin instance]]/CLK
+    if {[dict exists $registers $clock_pin]} {
+      dict set port_registers $clock_pin [dict get $registers $clock_pin]
+    }
+  }
+
+  set report [open $path w]
+  set worst_port 0.0
+  foreach corner {slow fast} {
+    set arrivals {}
+    dict for {name pin} $registers {
+      dict set arrivals $name [clock_arrival $pin $corner]
+    }
+    set sorted [lsort -real [dict values $arrivals]]
+    set centre [mean $sorted]
+    set port_gap [tcl::mathfunc::max {*}[lmap name [dict keys $port_registers] {
+      expr {abs([dict get $arrivals $name] - $centre)}
+    }]]
+    set worst_port [expr {max($worst_port, $port_gap)}]
+    puts $report [format "%-5s %6d registers at %6.1f to %6.1f ps, mean %6.1f ps; %d on port paths, at most %5.1f ps from the mean" \
+      $corner [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $centre [dict size $port_registers] $port_gap]
+  }
+
+  # The slowest corner's slew bounds the typical one that sign-off limits.
+  set slews [lmap pin [all_registers -clock_pins] {get_property $pin slew_max}]
+  set worst_slew [tcl::mathfunc::max {*}$slews]
+  puts $report [format "clock pin slew at most %.1f ps (SS)" $worst_slew]
+
+  puts $report ""
+  puts $report [format "%-52s %8s %8s" "SRAM clock pin" "lead SS" "lead FF"]
+  set sram_inputs {rclk {raddr_in* ren_in} wclk {waddr_in* wen_in wdata_in* wmask_in*}}
+  set leads {}
+  foreach inst [get_cells -filter "ref_name == $::sram_master" *] {
+    foreach {clock_pin patterns} $sram_inputs {
+      set pin [get_pins [get_full_name $inst]/$clock_pin]
+      set drivers [get_fanin -to [get_pins [lmap pattern $patterns {string cat [get_full_name $inst] / $pattern}]] \
+        -startpoints_only]
+      set row {}
+      foreach corner {slow fast} {
+        set lead [expr {[mean [lmap driver $drivers {clock_arrival $driver $corner}]] - [clock_arrival $pin $corner]}]
+        lappend row $lead
+        dict lappend leads $corner $lead
+      }
+      puts $report [format "%-52s %8.1f %8.1f" [get_full_name $pin] {*}$row]
+    }
+  }
+  close $report
+  return [list \
+    [format "%-20s %10.1f ps" "port register gap" $worst_port] \
+    [format "%-20s %10.1f ps" "clock pin slew SS" $worst_slew] \
+    [format "%-20s %10.1f ps" "least SRAM lead SS" [tcl::mathfunc::min {*}[dict get $leads slow]]] \
+    [format "%-20s %10.1f ps" "least SRAM lead FF" [tcl::mathfunc::min {*}[dict get $leads fast]]]]
 }
