@@ -55,3 +55,13 @@ sources.VSS = [
   ["M9", 290.320, 5.205], ["M9", 290.320, 7.205], ["M9", 290.320, 9.205], ["M9", 290.320, 11.205], ["M9", 290.320, 13.205], ["M9", 290.320, 15.205], ["M9", 290.320, 17.205], ["M9", 290.320, 19.205], ["M9", 290.320, 21.205],
   ["M9", 290.320, 55.205], ["M9", 290.320, 57.205], ["M9", 290.320, 59.205], ["M9", 290.320, 61.205], ["M9", 290.320, 63.205], ["M9", 290.320, 65.205], ["M9", 290.320, 67.205], ["M9", 290.320, 69.205], ["M9", 290.320, 71.205],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["cache_req_addr[0]", "cache_req_addr[1]", "cache_req_addr[2]", "cache_req_addr[3]", "cache_req_addr[4]", "cache_req_addr[5]"]
+reason = "Line requests carry the byte address of a 64-byte line, so bits 5 to 0 are zero by the interface specification."
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[7]", "op_data[11]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]"]
+reason = "Bits of the op word that no op format names are ignored by the interface specification (section Ops)."

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow at full size, ``LANES`` = 16. Setup is the
+worst slack at SS and hold the worst at FF, both in the functional mode with
+the locked uncertainty and 5% derates. Placement rows use ideal clocks; rows
+from the clock tree on use the built tree, and routed rows use extracted
+wires. Area is the standard-cell area without taps and fill.
+
+=== ============================= =========== ======== ======== ========= ========= ======= =============
+Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overflow  DRC     Area (um2)
+=== ============================= =========== ======== ======== ========= ========= ======= =============
+001 synthesis                     4b6984c     -91.9    -18,444  n/a       n/a       n/a     13,207
+002 detailed placement            e2b590d     +16.4    0        n/a       n/a       n/a     10,643
+003 detailed route (first)        55dd44b     n/a      n/a      n/a       0         1,953   n/a
+003 detailed route, SRAM x sites  55dd44b     n/a      n/a      n/a       0         28      n/a
+003 ECO, M8 at 1.5 um             55dd44b     +7.3     0        +7.0      0         0       11,556
+004 sign-off slack (--only)       55dd44b     +11.1    0        +7.1      0         0       11,556
+=== ============================= =========== ======== ======== ========= ========= ======= =============
+
+Synthesis slack is before any repair, with ideal clocks and wires by fanout.
+Run 003's first two rows were intermediate layouts whose timing was read
+from estimated wires and is not listed.
+
+Records
+-------
+
+- ``001-first-synthesis.rst``: cell count by module and the worst paths
+- ``002-first-placement.rst``: floorplan figures, placed timing, cloning faults
+- ``003-first-route.rst``: SRAM pin access, strap spacing, stale parasitics
+- ``004-signoff-timing-comparison.rst``: sign-off slack against the flow's
