@@ -45,7 +45,39 @@ $(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
 	@touch $@
 
-equiv: $(EQUIV_DIR)/synth.pass
+# The last netlist of the flow, with its scan chains.
+EQUIV_FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
+EQUIV_SCAN_OUT = scan_out
+EQUIV_SCAN_ENABLE = scan_en
+
+$(EQUIV_DIR)/final.pass: $(EQUIV_FINAL_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/final,$<,$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQUIV_SCAN_OUT),$(EQUIV_SCAN_ENABLE))
+	@touch $@
+
+# PLANTED FAULTS
+# Copies of the final netlist that the check must reject. In the first the first XOR becomes an XNOR, and in the
+# second the first register copy loads the scan enable, which the check holds low, in place of its source's data.
+# A fault in a copy that some power-up could hide may leave the check without an answer rather than a difference,
+# so this one shows under every power-up.
+$(EQUIV_DIR)/bad_gate.v: $(EQUIV_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	sed '0,/^ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $< > $@
+	@if cmp -s $< $@; then echo "no XOR2x2 to change in $<"; rm -f $@; exit 1; fi
+
+$(EQUIV_DIR)/bad_clone.v: $(EQUIV_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	perl -e '$$/ = ";\n"; while (<>) { if (!$$done && /_clone1\s*\(.*\.SE\(([^()]*)\)/s) {' \
+	  -e 'my $$net = $$1; s/\.D\([^()]*\)/.D($$net)/; $$done = 1 } print }' $< > $@
+	@if cmp -s $< $@; then echo "no register copy to change in $<"; rm -f $@; exit 1; fi
+
+.PHONY: equiv-final equiv-bad
+equiv: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/final.pass
+
+equiv-final: $(EQUIV_DIR)/final.pass
+
+equiv-bad: $(EQUIV_DIR)/bad_gate.v $(EQUIV_DIR)/bad_clone.v
+	$(call equiv_run_bad,$(EQUIV_DIR)/bad_gate,$(EQUIV_DIR)/bad_gate.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQUIV_SCAN_OUT),$(EQUIV_SCAN_ENABLE))
+	$(call equiv_run_bad,$(EQUIV_DIR)/bad_clone,$(EQUIV_DIR)/bad_clone.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQUIV_SCAN_OUT),$(EQUIV_SCAN_ENABLE))
 
 # PLACE AND ROUTE
 -include flow/flow.mk
@@ -73,7 +105,8 @@ early: $(SYNTH_NETLIST)
 SIGNOFF_JOBS = 8
 signoff: route views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
-	$(MAKE) checks checks-bad floorplan-check flow-check CHECK_STAGE=final || status=1; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) -k checks-bad floorplan-check flow-check || status=1; \
 	exit $$status
 
 clean:

@@ -16,11 +16,16 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 003 detailed route, SRAM x sites  55dd44b     n/a      n/a      n/a       0         28      n/a
 003 ECO, M8 at 1.5 um             55dd44b     +7.3     0        +7.0      0         0       11,556
 004 sign-off slack (--only)       55dd44b     +11.1    0        +7.1      0         0       11,556
+005 grid change (--only ir)       55dd44b+    +4.2     0        +7.6      0         0       n/a
+006 full sign-off, clean clone    55dd44b     +11.1    0        +7.1      0         292     11,556
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
 Run 003's first two rows were intermediate layouts whose timing was read
-from estimated wires and is not listed.
+from estimated wires and is not listed. DRC in run 006 is the sign-off deck's
+count in rules that stock blocks do not break; earlier rows give the router's
+own count. Run 005 is 55dd44b with the grid change it describes, which was not
+kept.
 
 Records
 -------
@@ -29,3 +34,5 @@ Records
 - ``002-first-placement.rst``: floorplan figures, placed timing, cloning faults
 - ``003-first-route.rst``: SRAM pin access, strap spacing, stale parasitics
 - ``004-signoff-timing-comparison.rst``: sign-off slack against the flow's
+- ``005-grid-attempt.rst``: M6 width and VDD drop, one grid change measured
+- ``006-full-signoff.rst``: the full sign-off from a clean checkout
