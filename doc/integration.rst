@@ -4,15 +4,15 @@ Palembang-TRF integration notes
 ``trf`` is one flat hard macro with one clock, placed between the core's data
 cache on its north edge and the matrix array on its south edge, with the op
 port on its west edge. Both neighbours abut it. The outline is a rectangle
-four times longer than deep, about 304 by 76 um at the cell estimate. It is
-set again from the first synthesis. Its ports and their behaviour are given
+four times longer than deep, 305.64 by 76.41 um, set from the first synthesis
+at 62% utilization and frozen with the RTL. Its ports and their behaviour are given
 in the interface specification, and its design in the specification.
 
 Views
 -----
 
-None of the hand-off views has been produced yet. The table lists what will
-be delivered. Each view is to be built from the repository by its Makefile.
+``make views`` builds every hand-off view from the routed database into
+``build/trf/views``. The outline is 305.64 by 76.41 um.
 
 .. list-table::
    :header-rows: 1
@@ -20,34 +20,43 @@ be delivered. Each view is to be built from the repository by its Makefile.
 
    * - View
      - Content
-     - Status
+     - File
    * - GDS
-     - The block with the SRAM layouts merged in
-     - Not yet produced
+     - The block, with each SRAM as a black box of its LEF pins (the kit has
+       no SRAM layout)
+     - ``trf.gds``
    * - LEF
-     - Outline, pins, routing obstructions and the M8 and M9 supply pins
-     - Not yet produced
+     - Outline, 2,931 signal pins on M4 and M5, M1 to M7 blocked, the M8 and
+       M9 supply pins
+     - ``trf.lef``
    * - Liberty, SS
-     - Timing model at 0.63 V and 100 C
-     - Not yet produced
+     - Timing model at 0.63 V and 100 C, functional mode
+     - ``trf_SS.lib``
    * - Liberty, FF
      - Timing model at the fast corner, for hold
-     - Not yet produced
+     - ``trf_FF.lib``
    * - Netlist
-     - Final Verilog netlist with scan chains and clones
-     - Not yet produced
+     - Final Verilog netlist with scan chains and clones, without fill
+     - ``trf.v``
    * - SPEF
-     - Parasitics extracted from the final layout
-     - Not yet produced
+     - Parasitics extracted from the final layout (one set of rules, named
+       for each corner)
+     - ``trf_SS.spef``, ``trf_FF.spef``
    * - SDC, functional and shift
-     - Clock, uncertainty, derates and port budgets for each mode
-     - Written for the block's own runs, hand-off copy not yet produced
+     - Clock, uncertainty, derates and port budgets for each mode,
+       self-contained
+     - ``trf_func.sdc``, ``trf_shift.sdc``
    * - Array-edge pin order
-     - Order and position of every south-edge pin, for the array's own pins
-     - Not yet produced
+     - Every south-edge pin from west to east with its x position
+     - ``pin_order.txt``
    * - SRAM simulation model
      - Behaviour of ``fakeregfile_128x64`` with the pins of its LEF
-     - Not yet produced
+     - ``tb/models/fakeregfile_128x64.sv``
+
+The Liberty views carry the functional mode only. ``scan_en`` has no arcs
+there, and the op bits that no format names have none either. The views
+include the 5% and 10% derates of the SDC, so a top that applies its own
+on-chip variation to them counts it twice.
 
 The SRAM's Liberty model has one typical corner with flat tables, so the
 SRAM arcs in both Liberty views are estimates. The kit's behavioural model of
