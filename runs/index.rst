@@ -18,14 +18,15 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 004 sign-off slack (--only)       55dd44b     +11.1    0        +7.1      0         0       11,556
 005 grid change (--only ir)       55dd44b+    +4.2     0        +7.6      0         0       n/a
 006 full sign-off, clean clone    55dd44b     +11.1    0        +7.1      0         292     11,556
+007 split cuts (--only ir)        55dd44b+    +7.8     0        +8.6      0         62,320  n/a
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
 Run 003's first two rows were intermediate layouts whose timing was read
 from estimated wires and is not listed. DRC in run 006 is the sign-off deck's
 count in rules that stock blocks do not break; earlier rows give the router's
-own count. Run 005 is 55dd44b with the grid change it describes, which was not
-kept.
+own count, and run 007's the router's. Runs 005 and 007 are 55dd44b with the
+grid changes they describe, neither of which was kept.
 
 Records
 -------
@@ -36,3 +37,4 @@ Records
 - ``004-signoff-timing-comparison.rst``: sign-off slack against the flow's
 - ``005-grid-attempt.rst``: M6 width and VDD drop, one grid change measured
 - ``006-full-signoff.rst``: the full sign-off from a clean checkout
+- ``007-grid-split-cuts.rst``: split via cuts in the SRAM stacks
