@@ -34,6 +34,7 @@
       "tb/trf_ref_pkg.sv",
       "tb/trf_tb_pkg.sv",
       "tb/models/fakeregfile_128x64.sv",
+      "tb/trf_sram_probe.sv",
       "tb/trf_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,8 @@
       "+test=review",
       "+test=cases",
       "+test=ready",
-      "+test=reset"
+      "+test=reset",
+      "+test=sram"
     ]
   },
   "spec": "doc/specification.rst",

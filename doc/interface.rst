@@ -220,6 +220,27 @@ pass after it may fill the idle read slots of the moving pass and then wait
 for that pass's last C read, so one of its A rows can come up to 10 cycles
 after the one before. Every later pass on that C runs at full rate.
 
+SRAM accesses
+-------------
+
+The 16 SRAMs lie inside the block, so their accesses do not show at its ports.
+Every read masks the bytes at and beyond ``colsb(T)`` and the rows at and
+beyond ``rows(T)``, and a ``CFG`` marks every tile zero. The old bytes beyond a
+row's width therefore never reach a port, even after a ``CFG`` widens the row.
+The accesses are fixed here because a test can see them only at the SRAM pins,
+and because an access that no port shows still costs SRAM power.
+
+- A write of row r of tile T enables only bytes below ``colsb(T)``, and the
+  SRAM keeps the bytes at and beyond ``colsb(T)``. A load row enables bytes 0
+  to ``colsb(T)-1``, and the write-backs of a C row enable each of those bytes
+  once. An SRAM in which a write enables no byte is not written.
+- A row is read only when an op reads it from a tile that is not zero and
+  r < ``rows(T)``. A row read enables all eight SRAMs of the group, and an A
+  row, a B row and a store row are each read once.
+- A zero tile is never read. A ``STORE`` of a zero tile, the rows of a zero A
+  or B and the C rows of an ``MMA`` on a zero C take no SRAM read.
+- While ``op_idle`` is high, no SRAM is read or written.
+
 Reset
 -----
 

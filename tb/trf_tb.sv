@@ -1335,6 +1335,96 @@ module trf_tb;
     end
   endtask
 
+  // SRAM ACCESSES
+
+  // The accesses below are seen only at the SRAM pins (interface, section
+  // SRAM accesses), so the probes count them over a window that starts and
+  // ends with the block idle.
+  longint unsigned window_reads;
+  longint unsigned window_bytes;
+  longint unsigned window_odd;
+
+  task automatic open_window();
+    wait_idle();
+    window_reads = sram_reads;
+    window_bytes = sram_write_bytes;
+    window_odd = sram_odd_accesses;
+  endtask
+
+  // The block must stay idle for IDLE_LIMIT cycles after the last op, with no
+  // access, before the counts are taken. A read count of -1 is not checked,
+  // because the interface does not fix how often a C row is read.
+  task automatic close_window(string name, longint reads, longint bytes);
+    longint unsigned seen_reads;
+    longint unsigned seen_bytes;
+    wait_idle();
+    wait_cycles(IDLE_LIMIT);
+    seen_reads = sram_reads - window_reads;
+    seen_bytes = sram_write_bytes - window_bytes;
+    if (sram_odd_accesses != window_odd)
+      report_error($sformatf("%s: %0d SRAM enables unknown, writes with an empty mask or mask bytes partly set", name,
+                             sram_odd_accesses - window_odd));
+    if ((reads >= 0 && seen_reads != longint'(reads)) || seen_bytes != longint'(bytes))
+      report_error($sformatf("%s: %0d SRAM reads and %0d bytes written, expected %0d and %0d", name, seen_reads,
+                             seen_bytes, reads, bytes));
+    else
+      $display("%s: %0d SRAM reads, %0d bytes written", name, seen_reads, seen_bytes);
+  endtask
+
+  // Widths below, at and above a multiple of 8, with every bit of colsb both
+  // set and clear.
+  int sram_rows[] = '{16, 5, 16, 3, 16, 7, 16, 2, 1};
+  int sram_colsb[] = '{13, 1, 8, 9, 33, 40, 63, 64, 24};
+
+  task automatic test_sram();
+    int rows;
+    int colsb;
+    logic [63:0] base;
+    set_latency(3, 12);
+    reset_dut();
+
+    for (int k = 0; k < sram_rows.size(); k++) begin
+      rows = sram_rows[k];
+      colsb = sram_colsb[k];
+      base = 64'h0000_0000_001C_0000 + 64'(k) * 64'h2000;
+      $display("sram: %0d rows of %0d bytes", rows, colsb);
+      send_shapes(rows, colsb);
+
+      open_window();
+      wait_cycles(40);
+      close_window("idle", 0, 0);
+
+      // load rows, unaligned and across lines
+      open_window();
+      send(op_load(2, base + 64'(5 * k + 3), 32'(64 + colsb)));
+      send(op_load(7, base + 64'h800 + 64'(61 - k), -32'sd70));
+      close_window("two loads", 0, 2 * rows * colsb);
+
+      open_window();
+      send(op_store(2, base + 64'h1000, 32'd64));
+      close_window("store", 8 * rows, 0);
+
+      // zero tiles
+      open_window();
+      send(op_store(5, base + 64'h1400, 32'd64));
+      send(op_mma(0, 3, 4));
+      send(op_zero(3));
+      send(op_store(3, base + 64'h1800, -32'sd64));
+      close_window("zero store and MMA of zero tiles", 0, rows * colsb);
+
+      // A rows and B rows of a first MMA on a zero C
+      open_window();
+      send(op_mma(1, 2, 7));
+      close_window("MMA on a zero C", 16 * rows, rows * colsb);
+
+      open_window();
+      send(op_mma(1, 2, 7));
+      send(op_mma(0, 7, 2));
+      close_window("two MMA on written C", -1, 2 * rows * colsb);
+    end
+    check_tiles();
+  endtask
+
   // MAIN
 
   initial begin
@@ -1368,6 +1458,7 @@ module trf_tb;
       "cases": test_cases();
       "ready": test_ready();
       "reset": test_reset();
+      "sram": test_sram();
       default: report_error($sformatf("unknown test %s", test));
     endcase
     finish_bench();

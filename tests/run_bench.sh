@@ -2,14 +2,15 @@
 # Runs every bench run of design.json in Verilator at one lane count:
 #   tests/run_bench.sh [4|8|16]
 # The bench may not override parameters, so the RTL is copied and the
-# default of LANES is changed in the copy.
+# default of LANES is changed in the copy. BENCH_DIR moves the copy, the
+# build and the logs out of build/bench.
 set -u
 cd "$(dirname "$0")/.."
 
 lanes=${1:-16}
 design=${DESIGN_JSON:-design.json}
 jobs=${BENCH_JOBS:-4}
-work=build/bench/lanes$lanes
+work=${BENCH_DIR:-build/bench}/lanes$lanes
 kit_cells=${KIT_CELLS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 
 case "$lanes" in
