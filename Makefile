@@ -85,6 +85,7 @@ include flow/views.mk
 
 # OWN CHECKS
 include tests/checks.mk
+include tests/views.mk
 
 # SIMULATION
 # The test command of the README: every bench run at 16 lanes and the FP32 model check.

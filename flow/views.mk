@@ -2,6 +2,7 @@
 DESIGN ?= trf
 BUILD ?= build/$(DESIGN)
 FLOW_BUILD ?= $(BUILD)
+export FLOW_BUILD
 FINAL_DIR ?= $(FLOW_BUILD)/final
 FLOW_SETTINGS ?= flow/settings.tcl
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
