@@ -82,10 +82,12 @@ equiv-bad: $(EQUIV_DIR)/bad_gate.v $(EQUIV_DIR)/bad_clone.v
 # PLACE AND ROUTE
 -include flow/flow.mk
 include flow/views.mk
+include flow/images.mk
 
 # OWN CHECKS
 include tests/checks.mk
 include tests/views.mk
+include tests/drc.mk
 
 # SIMULATION
 # The test command of the README: every bench run at 16 lanes and the FP32 model check.
