@@ -83,6 +83,7 @@ equiv-bad: $(EQUIV_DIR)/bad_gate.v $(EQUIV_DIR)/bad_clone.v
 -include flow/flow.mk
 include flow/views.mk
 include flow/images.mk
+include flow/reports.mk
 
 # OWN CHECKS
 include tests/checks.mk

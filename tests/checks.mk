@@ -21,17 +21,17 @@ check-slvt: $(CHECK_DB)
 	python3 tests/checks/slvt.py $(CHECK_DEF)
 
 check-stages: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) timeout 600 $(PNR) tests/checks/stages.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECK_DIR)/stages.rpt timeout 600 $(PNR) tests/checks/stages.tcl
 
 check-fanout: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) timeout 600 $(PNR) tests/checks/fanout.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECK_DIR)/fanout.rpt timeout 600 $(PNR) tests/checks/fanout.tcl
 
 check-scan: $(CHECK_DB)
 	CHECK_WORK=$(CHECK_DIR)/scan SIM="$(SIM_CHECK)" tests/scan/run.sh $(CHECK_DB) $(STITCH_REPORT)
 
 # RTL AND NETLIST
 check-pipeline:
-	CHECK_WORK=$(CHECK_DIR)/pipeline SIM="$(SIM_CHECK)" tests/checks/pipeline.sh
+	CHECK_WORK=$(CHECK_DIR)/pipeline CHECK_REPORT=$(CHECK_DIR)/pipeline.rpt SIM="$(SIM_CHECK)" tests/checks/pipeline.sh
 
 check-xcheck: $(SYNTH_NETLIST)
 	CHECK_WORK=$(CHECK_DIR)/xcheck SIM="$(SIM_CHECK)" tests/xcheck/run.sh rtl

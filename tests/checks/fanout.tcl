@@ -11,10 +11,41 @@ set length_limit 150.0
 set control_patterns {*_rot* *_group* *_valid* *_wen*}
 
 proc fail {message} {
-  puts "fanout: $message"
-  puts "CHECK fanout_loads none $::load_limit FAIL"
-  puts "CHECK fanout_net_length none $::length_limit FAIL"
+  set lines [list "fanout: $message" \
+    "CHECK fanout_loads none $::load_limit FAIL" \
+    "CHECK fanout_net_length none $::length_limit FAIL"]
+  puts [join $lines \n]
+  write_report [concat [list "Datapath control registers" ""] $lines]
   exit 1
+}
+
+# Returns what went wrong, or nothing once the report is in place.
+proc write_report {lines} {
+  if {$::report_path eq {}} {
+    return {}
+  }
+  if {[catch {
+    file mkdir [file dirname $::report_path]
+    set file [open $::report_path.new w]
+    puts $file [join $lines \n]
+    close $file
+    file rename -force $::report_path.new $::report_path
+  } message]} {
+    puts "fanout: report $::report_path not written: $message"
+    return $message
+  }
+  return {}
+}
+
+# An earlier run's report is removed first, so that a run that stops early
+# leaves none behind.
+set report_path {}
+if {[info exists ::env(CHECK_REPORT)]} {
+  set report_path $::env(CHECK_REPORT)
+  if {[catch {file delete -force $report_path} message]} {
+    set report_path {}
+    fail "report $::env(CHECK_REPORT) not removed: $message"
+  }
 }
 
 # DESIGN
@@ -106,6 +137,15 @@ proc leaf_name {name} {
   return [lindex [split [regsub -all {\[[^\]]*\]} $plain {}] .] end]
 }
 
+# Name of the register that a clone copies, and the clone's number (0 for
+# the register itself).
+proc clone_source {name} {
+  if {[regexp {^(.*)_clone(\d+)$} $name -> source number]} {
+    return [list $source $number]
+  }
+  return [list $name 0]
+}
+
 # REGISTERS
 set routed_nets 0
 set checked 0
@@ -113,6 +153,7 @@ set by_kind [dict create named 0 enable 0]
 set worst_loads 0
 set worst_length 0.0
 set violations {}
+set rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master getType] ne "CORE"} continue
@@ -128,6 +169,8 @@ foreach inst [$block getInsts] {
   if {!$named && !$gate_enable} continue
   incr checked
   dict incr by_kind [expr {$named ? "named" : "enable"}]
+  lappend rows [list [string map {\\ {}} [$inst getName]] [expr {$named ? "named" : "enable"}] \
+    $loads $scan_loads $longest]
   set worst_loads [expr {max($worst_loads, $loads)}]
   set worst_length [expr {max($worst_length, $longest)}]
   if {$loads > $load_limit || $longest > $length_limit} {
@@ -150,8 +193,46 @@ if {[llength $violations] > 0} {
   }
 }
 puts "violating registers: [llength $violations]"
-puts [format "CHECK fanout_loads %d %d %s" $worst_loads $load_limit \
-  [expr {$worst_loads <= $load_limit ? "PASS" : "FAIL"}]]
-puts [format "CHECK fanout_net_length %.1f %.0f %s" $worst_length $length_limit \
-  [expr {$worst_length <= $length_limit ? "PASS" : "FAIL"}]]
+set check_lines [list \
+  [format "CHECK fanout_loads %d %d %s" $worst_loads $load_limit \
+    [expr {$worst_loads <= $load_limit ? "PASS" : "FAIL"}]] \
+  [format "CHECK fanout_net_length %.1f %.0f %s" $worst_length $length_limit \
+    [expr {$worst_length <= $length_limit ? "PASS" : "FAIL"}]]]
+
+# REPORT FILE
+# Every checked register, each followed by its clones in order.
+set by_source {}
+foreach row $rows {
+  lassign [clone_source [lindex $row 0]] source number
+  dict lappend by_source $source [linsert $row 0 $number]
+}
+set clone_count 0
+set cloned {}
+set lines [list "Datapath control registers" "" \
+  "layout   $layout" \
+  "nets     [expr {$routed_nets > 0 ? {routed length} : {half perimeter of the placed pins}}], longest net of the tree behind each register" \
+  "limits   $load_limit loads, $length_limit um" \
+  "matched  $control_patterns by name, or driving a clock gate enable" "" \
+  [format "%-72s %-6s %6s %5s %10s  %s" register kind loads scan longest_um verdict]]
+foreach source [lsort -dictionary [dict keys $by_source]] {
+  foreach row [lsort -integer -index 0 [dict get $by_source $source]] {
+    lassign $row number name kind loads scan_loads longest
+    set verdict [expr {$loads > $load_limit || $longest > $length_limit ? "over" : "ok"}]
+    set shown [expr {$number == 0 ? $name : "  $name"}]
+    if {$number > 0} {
+      incr clone_count
+      dict set cloned $source 1
+    }
+    lappend lines [format "%-72s %-6s %6d %5d %10.1f  %s" $shown $kind $loads $scan_loads $longest $verdict]
+  }
+}
+lappend lines "" \
+  "registers  $checked, of which $clone_count are clones of [dict size $cloned] others" \
+  "over       [llength $violations]" "" {*}$check_lines
+if {[write_report $lines] ne {}} {
+  puts "CHECK fanout_loads none $load_limit FAIL"
+  puts "CHECK fanout_net_length none $length_limit FAIL"
+  exit 1
+}
+puts [join $check_lines \n]
 exit [expr {[llength $violations] > 0}]

@@ -8,13 +8,32 @@ kit_cells=${KIT_CELLS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdc
 a_bound=4
 c_bound=9
 
+report=${CHECK_REPORT:-}
+report_lines=()
+
+write_report() {
+    [ -n "$report" ] || return 0
+    if ! { [ ! -d "$report" ] && mkdir -p "$(dirname "$report")" && printf '%s\n' "$@" > "$report.new" && mv "$report.new" "$report"; }; then
+        echo "pipeline: report $report not written"
+        echo "CHECK pipeline_a_read_to_port none $a_bound FAIL"
+        echo "CHECK pipeline_c_read_to_write none $c_bound FAIL"
+        exit 1
+    fi
+}
+
 fail() {
-    echo "pipeline: $*"
-    echo "CHECK pipeline_a_read_to_port none $a_bound FAIL"
-    echo "CHECK pipeline_c_read_to_write none $c_bound FAIL"
+    local lines=("pipeline: $*" "CHECK pipeline_a_read_to_port none $a_bound FAIL"
+                 "CHECK pipeline_c_read_to_write none $c_bound FAIL")
+    printf '%s\n' "${lines[@]}"
+    write_report "Pipeline depths in cycles" "" "${report_lines[@]}" "" "${lines[@]}"
     exit 1
 }
 
+# An earlier run's report is removed first, so that a run that stops early
+# leaves none behind.
+if [ -n "$report" ] && ! rm -f "$report"; then
+    fail "report $report not removed"
+fi
 [ -n "${SIM:-}" ] || fail "SIM names no simulator"
 [ -d "$rtl" ] || fail "no RTL folder $rtl"
 ls "$kit_cells"/asap7sc7p5t_*.v > /dev/null 2>&1 || fail "no cell models in $kit_cells"
@@ -42,6 +61,7 @@ done
 
 # RUNS
 # Every accepted lane count is run, since the C write of a step depends on it.
+report_lines+=("RTL     $rtl" "" "$(printf '%-6s %12s %12s %7s' lanes a_to_port c_to_write errors)")
 a_worst=-1
 c_worst=-1
 status=0
@@ -58,6 +78,7 @@ for lanes in 16 8 4; do
     grep -m 5 '^ERROR' "$log"
     read -r _ _ _ _ a_depth _ c_depth _ errors <<< "$measured"
     echo "LANES=$lanes: A read to array port $a_depth cycles, C read to write-back $c_depth cycles, $errors errors"
+    report_lines+=("$(printf '%-6s %12s %12s %7s' "$lanes" "$a_depth" "$c_depth" "$errors")")
     if [ "$errors" != 0 ] || [ "$a_depth" -lt 0 ] || [ "$c_depth" -lt 0 ]; then
         status=1
     fi
@@ -73,6 +94,10 @@ fi
 if [ $status -ne 0 ] || [ $c_worst -gt $c_bound ]; then
     c_verdict=FAIL
 fi
-echo "CHECK pipeline_a_read_to_port $a_worst $a_bound $a_verdict"
-echo "CHECK pipeline_c_read_to_write $c_worst $c_bound $c_verdict"
+check_lines=("CHECK pipeline_a_read_to_port $a_worst $a_bound $a_verdict"
+             "CHECK pipeline_c_read_to_write $c_worst $c_bound $c_verdict")
+write_report "Pipeline depths in cycles" "" "${report_lines[@]}" "" \
+    "$(printf 'A row read to array port   worst %2d, bound %d' "$a_worst" "$a_bound")" \
+    "$(printf 'C row read to write-back   worst %2d, bound %d' "$c_worst" "$c_bound")" "" "${check_lines[@]}"
+printf '%s\n' "${check_lines[@]}"
 [ $a_verdict = PASS ] && [ $c_verdict = PASS ]

@@ -1,0 +1,24 @@
+# SETTINGS
+DESIGN ?= trf
+BUILD ?= build/$(DESIGN)
+FLOW_BUILD ?= $(BUILD)
+FINAL_DIR ?= $(FLOW_BUILD)/final
+FLOW_SETTINGS ?= flow/settings.tcl
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+CLOCK_REPORT_DIR ?= $(FLOW_BUILD)/views
+CLOCK_REPORT_THREADS = 4
+CLOCK_CORNERS = SS FF
+
+# CLOCK
+# Entry point and insertion delay of the final layout, one corner a session.
+$(CLOCK_REPORT_DIR)/clock_%.rpt: PNR_THREADS = $(CLOCK_REPORT_THREADS)
+$(CLOCK_REPORT_DIR)/clock_%.rpt: flow/clock_report.tcl $(FLOW_SETTINGS) $(SDC_FUNC) constraints/$(DESIGN)_common.sdc \
+  $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef
+	@mkdir -p $(@D)
+	@rm -f $@
+	CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl > $(@D)/clock_$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/clock_$*.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+.PHONY: clock-report
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(corner).rpt)
