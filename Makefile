@@ -105,12 +105,15 @@ early: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST)
 
 # From a clean checkout: every stage to GDS with the ECO, the hand-off views, the sign-off command, then the own
-# checks on the final database and their bad inputs. The own checks run even when sign-off fails.
+# checks on the final database, the views and the sign-off deck's report, and their bad inputs. The own checks run
+# even when sign-off fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 8
-signoff: route views
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
+SIGNOFF_FLAGS =
+signoff: route views clock-report
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
-	$(MAKE) -k checks-bad floorplan-check flow-check || status=1; \
+	$(MAKE) -k views-check drc-sram-check || status=1; \
+	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad || status=1; \
 	exit $$status
 
 clean:

@@ -46,16 +46,155 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $v8_cut_pitch
 file mkdir [stage_dir pdn]
 pdngen -failed_via_report [stage_dir pdn]/failed_vias.rpt
 
+# SRAM STACKS
+# pdngen puts all 13 cuts of a stack from the SRAM straps to M8 under one M6
+# pad 1.42 um tall, and M6 may be 0.64 um at most across its direction. Each
+# such via is rebuilt with its M6 pad cut into pieces of legal height, one cut
+# left out between pieces, so the pieces stand 0.174 um apart.
+set block [ord::get_db_block]
+set m6_layer [[$block getTech] findLayer M6]
+set m6_max_height [expr {round($m6_max_width * $dbu)}]
+set split_vias {}
+foreach via [$block getVias] {
+  set m6_box {}
+  set cuts {}
+  set other {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq $m6_layer} {
+      set m6_box $box
+    } elseif {[$layer getType] eq "CUT"} {
+      lappend cuts [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend other [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$m6_box eq {} || [$m6_box getDY] <= $m6_max_height} continue
+
+  set cuts [lsort -integer -index 2 $cuts]
+  set top_enclosure [expr {[$m6_box yMax] - [lindex $cuts end 4]}]
+  set bottom_enclosure [expr {[lindex $cuts 0 2] - [$m6_box yMin]}]
+  set groups {}
+  set group {}
+  foreach cut $cuts {
+    if {$group ne {} && [lindex $cut 4] + $top_enclosure - ([lindex $group 0 2] - $bottom_enclosure) > $m6_max_height} {
+      lappend groups $group
+      set group {}
+      continue
+    }
+    lappend group $cut
+  }
+  if {$group ne {}} {
+    lappend groups $group
+  }
+
+  set split [odb::dbVia_create $block [$via getName]_split]
+  foreach shape $other {
+    odb::dbBox_create $split {*}$shape
+  }
+  foreach group $groups {
+    odb::dbBox_create $split $m6_layer [$m6_box xMin] [expr {[lindex $group 0 2] - $bottom_enclosure}] \
+      [$m6_box xMax] [expr {[lindex $group end 4] + $top_enclosure}]
+    foreach cut $group {
+      odb::dbBox_create $split {*}$cut
+    }
+  }
+  dict set split_vias [$via getName] $split
+}
+
+set replaced 0
+set pieces {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set name [[$box getBlockVia] getName]
+      if {![dict exists $split_vias $name]} continue
+      lassign [$box getViaXY] x y
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      set split [dict get $split_vias $name]
+      odb::dbSBox_create $swire $split $x $y $shape
+      foreach piece [$split getBoxes] {
+        if {[$piece getTechLayer] eq $m6_layer} {
+          dict lappend pieces $x [list [expr {$y + [$piece yMin]}] [expr {$y + [$piece yMax]}]]
+        }
+      }
+      incr replaced
+    }
+  }
+}
+puts "split the M6 pads of [dict size $split_vias] vias in $replaced stacks"
+
+# pdngen also fills the notches between the M6 pads of a stack with one M6
+# shape as tall as the stack. That fill is cut into the same pieces.
+set refilled 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6_layer || [$box getDY] <= $m6_max_height} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {![dict exists $pieces $x]} {
+        error "an M6 shape [$box getDY] dbu tall at $x [$box yMin] covers no split stack"
+      }
+      set ranges {}
+      foreach range [lsort -integer -index 0 [dict get $pieces $x]] {
+        lassign $range bottom top
+        if {$top <= [$box yMin] || $bottom >= [$box yMax]} continue
+        if {[llength $ranges] && $bottom <= [lindex $ranges end 1]} {
+          lset ranges end 1 [expr {max($top, [lindex $ranges end 1])}]
+        } else {
+          lappend ranges [list $bottom $top]
+        }
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      set x_min [$box xMin]
+      set x_max [$box xMax]
+      set y_min [$box yMin]
+      set y_max [$box yMax]
+      odb::dbSBox_destroy $box
+      foreach range $ranges {
+        odb::dbSBox_create $swire $layer $x_min [expr {max($y_min, [lindex $range 0])}] \
+          $x_max [expr {min($y_max, [lindex $range 1])}] $shape
+      }
+      incr refilled
+    }
+  }
+}
+puts "cut $refilled M6 fills"
+
+# OUTLINE
+# pdngen runs the straps to the ends of the edge rails, half a rail past the
+# die, so the supply pins are cut back to the outline.
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni $supply_pin_layers} continue
+      set clipped [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+        [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+      if {$clipped eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer {*}$clipped $shape
+    }
+  }
+}
+
 # SUPPLY PINS
 # pdngen also turns the rail ends at the die edge into M1 and M2 pins. Only
-# the M8 and M9 shapes are kept as the block's supply pins.
+# the M8 and M9 shapes are kept as the block's supply pins, within the outline.
 foreach net_name {VDD VSS} {
   set bterm [[ord::get_db_block] findBTerm $net_name]
   set shapes {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] in $supply_pin_layers} {
-        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend shapes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+          [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+          [expr {min([$box yMax], [$die yMax])}]]
       }
     }
     odb::dbBPin_destroy $bpin

@@ -65,12 +65,13 @@ set sram_strap_pitch 2.4
 set sram_grid_halo 0.3           ;# core straps stop this close to an SRAM
 set m7_width 0.288
 set m7_pitch 5.0
-set m8_width 1.5                ;# leaves the 1.0 um that M8 needs beside a strap over 1 um wide
-set m8_pitch 5.0
-set m9_width 1.6
+set m8_width 1.9                ;# leaves the 1.0 um that M8 needs beside a strap over 1 um wide
+set m8_pitch 5.8
+set m9_width 2.0                ;# the widest M9 allowed
 set m9_pitch 10.0
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
+set m6_max_width 0.64          ;# across the layer's direction, in the deck
 
 # PINS
 set horizontal_pin_layer M4
@@ -112,7 +113,7 @@ set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
 
 # TIMING REPAIR
 set hold_margin 10
-set eco_setup_margin 3          ;# ps kept by the ECO for the new wires of touched nets
+set eco_setup_margin 10         ;# ps kept by the ECO for the new wires of touched nets and later changes
 set eco_hold_margin 3           ;# ps, so the ECO pads little beyond the misses
 
 # GLOBAL ROUTE

@@ -67,3 +67,14 @@ load_ff = 4
 [[goal]]
 figure = "bench_c_row_efficiency"
 min = 0.98
+
+[[goal]]
+figure = "die_area_um2"
+min = 23330
+max = 23380
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.95
+max = 4.05

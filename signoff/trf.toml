@@ -65,3 +65,19 @@ reason = "Line requests carry the byte address of a 64-byte line, so bits 5 to 0
 what = "unread_input"
 names = ["op_data[7]", "op_data[11]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]"]
 reason = "Bits of the op word that no op format names are ignored by the interface specification (section Ops)."
+
+[[rebuilt]]
+committed = "views/trf.lef"
+built = "build/trf/views/trf.lef"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/trf/views/pin_order.txt"
+
+[[rebuilt]]
+committed = "views/trf_*.lib"
+built = "build/trf/views/trf_*.lib"
+
+[[rebuilt]]
+committed = "views/trf_*.sdc"
+built = "build/trf/views/trf_*.sdc"

@@ -4,7 +4,7 @@ DESIGN ?= trf
 VIEWS_CHECK_VIEWS ?= $(BUILD)/views
 VIEWS_CHECK_FINAL ?= $(BUILD)/final
 VIEWS_CHECK_DIR ?= $(BUILD)/checks/views
-VIEWS_CHECK_ORDER ?= $(VIEWS_CHECK_VIEWS)/pin_order.txt
+VIEWS_CHECK_ORDER ?= views/pin_order.txt
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 
 VIEWS_CHECK_NAMES = lef liberty-SS liberty-FF sdc-func sdc-shift netlist
