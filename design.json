@@ -34,7 +34,6 @@
       "tb/trf_ref_pkg.sv",
       "tb/trf_tb_pkg.sv",
       "tb/models/fakeregfile_128x64.sv",
-      "tb/trf_sram_probe.sv",
       "tb/trf_tb.sv"
     ],
     "inc": [],

@@ -3,6 +3,7 @@
 module trf_tb;
   import trf_ref_pkg::*;
   import trf_tb_pkg::*;
+  import trf_sram_count_pkg::*;
 
   localparam int ARRAY_LATENCY = 8;
   localparam int IDLE_LIMIT = 24;            // cycles from the last port event to op_idle
@@ -1338,7 +1339,7 @@ module trf_tb;
   // SRAM ACCESSES
 
   // The accesses below are seen only at the SRAM pins (interface, section
-  // SRAM accesses), so the probes count them over a window that starts and
+  // SRAM accesses), so the SRAM models count them over a window that starts and
   // ends with the block idle.
   longint unsigned window_reads;
   longint unsigned window_bytes;

@@ -14,34 +14,6 @@ package trf_tb_pkg;
       $display("ERROR further errors not shown");
   endfunction
 
-  // SRAM ACCESS COUNTS
-
-  // Kept by trf_sram_probe, which is bound into every SRAM model.
-  longint unsigned sram_reads;         // read enables, one for each SRAM
-  longint unsigned sram_write_bytes;   // bytes enabled by writes
-  longint unsigned sram_odd_accesses;  // unknown enables, empty writes, mask bytes neither all set nor all clear
-
-  function automatic void count_sram_read(logic enable);
-    if (enable === 1'b1)
-      sram_reads++;
-    else if (enable !== 1'b0)
-      sram_odd_accesses++;
-  endfunction
-
-  function automatic void count_sram_write(logic enable, logic [63:0] mask);
-    if (enable === 1'b1) begin
-      if (mask === 64'd0)
-        sram_odd_accesses++;
-      for (int b = 0; b < 8; b++)
-        if (mask[8*b +: 8] === 8'hFF)
-          sram_write_bytes++;
-        else if (mask[8*b +: 8] !== 8'h00)
-          sram_odd_accesses++;
-    end else if (enable !== 1'b0) begin
-      sram_odd_accesses++;
-    end
-  endfunction
-
   // RANDOM NUMBERS
 
   // Own generator, so that a seed gives the same run in every simulator.
