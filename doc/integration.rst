@@ -1,132 +1,255 @@
 Palembang-TRF integration notes
 ===============================
 
-``trf`` is one flat hard macro with one clock, placed between the core's data
-cache on its north edge and the matrix array on its south edge, with the op
-port on its west edge. Both neighbours abut it. The outline is a rectangle
-four times longer than deep, 305.64 by 76.41 um, set from the first synthesis
-at 62% utilization and frozen with the RTL. Its ports and their behaviour are given
-in the interface specification, and its design in the specification.
+``trf`` is one flat hard macro with one clock and one supply, placed between
+the core's data cache on its north edge and the matrix array on its south
+edge, with the op port on its west edge. Both neighbours abut it. The outline
+is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
+RTL. The ports and their behaviour are given in the interface specification,
+and the design in the specification.
+
+The figures below come from the layout of commit e69b7e8, which the full
+sign-off of run 010 measured. Each names the run or the report it is read
+from.
 
 Views
 -----
 
-``make views`` builds every hand-off view from the routed database into
-``build/trf/views``. The outline is 305.64 by 76.41 um.
+``make views`` writes the hand-off views from the final database into
+``build/trf/views``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
+===================== ========================================================= ==============================
+View                  Content                                                   File
+===================== ========================================================= ==============================
+GDS                   The block, each SRAM a black box of its LEF pins          ``trf.gds``
+LEF                   Outline, 2,931 signal pins on M4 and M5, M8 and M9        ``trf.lef``
+                      supply pins, M1 to M7 blocked except at the pins
+Liberty               Timing model, functional mode, one file per corner        ``trf_SS.lib``, ``trf_FF.lib``
+Netlist               Final netlist with scan chains and clones, without fill   ``trf.v``
+SPEF                  Parasitics of the final layout, one set named per corner  ``trf_SS.spef``, ``trf_FF.spef``
+SDC                   Clock, uncertainty, derates and port budgets per mode     ``trf_func.sdc``, ``trf_shift.sdc``
+Array-edge pin order  South-edge pins from west to east with their x position   ``pin_order.txt``
+SRAM model            Behaviour of ``fakeregfile_128x64`` with its LEF pins     ``tb/models/fakeregfile_128x64.sv``
+===================== ========================================================= ==============================
 
-   * - View
-     - Content
-     - File
-   * - GDS
-     - The block, with each SRAM as a black box of its LEF pins (the kit has
-       no SRAM layout)
-     - ``trf.gds``
-   * - LEF
-     - Outline, 2,931 signal pins on M4 and M5, M1 to M7 blocked, the M8 and
-       M9 supply pins
-     - ``trf.lef``
-   * - Liberty, SS
-     - Timing model at 0.63 V and 100 C, functional mode
-     - ``trf_SS.lib``
-   * - Liberty, FF
-     - Timing model at the fast corner, for hold
-     - ``trf_FF.lib``
-   * - Netlist
-     - Final Verilog netlist with scan chains and clones, without fill
-     - ``trf.v``
-   * - SPEF
-     - Parasitics extracted from the final layout (one set of rules, named
-       for each corner)
-     - ``trf_SS.spef``, ``trf_FF.spef``
-   * - SDC, functional and shift
-     - Clock, uncertainty, derates and port budgets for each mode,
-       self-contained
-     - ``trf_func.sdc``, ``trf_shift.sdc``
-   * - Array-edge pin order
-     - Every south-edge pin from west to east with its x position
-     - ``pin_order.txt``
-   * - SRAM simulation model
-     - Behaviour of ``fakeregfile_128x64`` with the pins of its LEF
-     - ``tb/models/fakeregfile_128x64.sv``
+The kit's behavioural model of the SRAM names its pins differently from its
+LEF, so a simulation of the netlist needs the model delivered with the block.
 
-The Liberty views carry the functional mode only. ``scan_en`` has no arcs
-there, and the op bits that no format names have none either. The views
-include the 5% and 10% derates of the SDC, so a top that applies its own
-on-chip variation to them counts it twice.
+Clock
+-----
 
-The SRAM's Liberty model has one typical corner with flat tables, so the
-SRAM arcs in both Liberty views are estimates. The kit's behavioural model of
-the SRAM has other pin names than its LEF, so a simulation of the netlist
-needs the model delivered with the block.
+``clk`` enters on M5 at the north edge, x 153.024 to 153.048 um, which is
+0.2 um east of the middle of the edge. The root buffer of the block's tree
+(a ``BUFx12_ASAP7_75t_L``) sits at the pin, so the pin has a single load. The
+block has no other clock and no generated clock. It runs at 1.4 GHz in
+functional mode and at 200 MHz in shift mode.
 
-Port budgets
-------------
+The parent's tree sees ``clk`` as one sink. It should reach the pin earlier
+than the neighbours' port registers by the block's mean insertion delay, so
+that the block's registers and the neighbours' see the same edge, which the
+port budgets assume. ``make clock-report`` writes the figures below into
+``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.4 ps of slew at SS,
+13.7 ps at FF), without derates, in ps. They come from the layout of run 010.
 
-The block is timed to these budgets at SS, with 20 ps of setup and 10 ps of
-hold uncertainty. Each budget is the time outside the block, from the clock edge
-at the neighbour's register to the block's pin or back.
+======= ===================== ======== ======== ======== ======== ========
+Corner  Sinks                 Arrival  Min      Mean     Max      Spread
+======= ===================== ======== ======== ======== ======== ========
+SS      17,181 registers      early    264.7    290.2    321.0    56.3
+SS      17,181 registers      late     276.9    304.0    335.7    58.7
+SS      32 SRAM clock pins    early    206.3    250.5    267.2    60.9
+SS      32 SRAM clock pins    late     210.5    258.1    275.9    65.4
+FF      17,181 registers      early    155.4    174.0    195.7    40.4
+FF      17,181 registers      late     161.4    180.6    203.0    41.5
+FF      32 SRAM clock pins    early    125.5    151.9    164.8    39.4
+FF      32 SRAM clock pins    late     127.7    156.0    169.7    42.0
+======= ===================== ======== ======== ======== ======== ========
 
-=================================================== ========== ====== ==============================
-Ports                                               Functional Shift  Notes
-=================================================== ========== ====== ==============================
-``op_*``                                            390 ps     2.0 ns Issue logic sits farther away
-``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   390 ps     2.0 ns As the op port
-``cache_*``                                         300 ps     2.0 ns Cache abuts the north edge
-``array_*``                                         285 ps     2.0 ns Array abuts the south edge
-=================================================== ========== ====== ==============================
+Early and late differ by 2 to 5% even without derates, because the timer
+takes a smaller net load for early arrivals. The report also lists both with
+the block's 5% derates, and the 2,896 port registers on their own. Their
+mean is within 3 ps of the mean of all registers, and sign-off found every
+port register within 25.1 ps of it (run 010, limit 5% of the period or
+30 ps).
 
-The budgets assume that:
+The SRAM clock pins are tapped ahead of the registers that drive their
+inputs, which is why their insertion delay is shorter. They need nothing
+from the parent's tree.
 
-- every input is driven by a ``BUFx4_ASAP7_75t_R`` and every pin sees a 4 fF
-  load,
-- the chip's clock reaches the neighbours' port registers at the mean
-  arrival of the block's own clock at its port registers,
-- both ready inputs, ``cache_req_ready`` and ``cache_st_ready``, arrive
-  within the 300 ps budget like any other input, since each decides its port
-  register's hold in the same cycle.
+Interface timing
+----------------
 
-Clocking and reset
-------------------
+The block is timed at SS against the budgets below, with 20 ps of setup and
+10 ps of hold uncertainty and 5% derates. A budget is the time outside the
+block, from the reference clock edge to the block's input pin or from its
+output pin to the reference edge one period later. Every minimum delay is
+zero.
 
-``clk`` enters at the centre of the north edge. It runs at 1.4 GHz in
-functional mode and at 200 MHz in shift mode, and the block has no other
-clock, no divided clock and no generated clock. The clock tree inside the
-block is built with the block, and its insertion delay is part of the Liberty
-views.
+=================================================== ========== ======
+Ports                                               Functional Shift
+=================================================== ========== ======
+``op_*``                                            390 ps     2.0 ns
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   390 ps     2.0 ns
+``cache_*``                                         300 ps     2.0 ns
+``array_*``                                         285 ps     2.0 ns
+=================================================== ========== ======
 
-``rst_n`` is synchronous and active low. The internal reset follows it by
-three cycles, and ``rst_n`` must stay low for at least four cycles. The cache
-and the array must be reset with the block. The cache then forgets its
-outstanding requests and the array its B buffers. The first op may be offered
-in the cycle after ``rst_n`` rises and is taken once ``op_ready`` rises.
+The budgets assume this of each neighbour:
+
+- The reference clock edge is the mean arrival of the block's clock at its
+  registers. The neighbour's port registers must be clocked at that time, as
+  set out under Clock.
+- Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every pin sees 4 fF.
+  The Liberty views model other drivers and loads, but the block was closed
+  with these, so a weaker driver or a larger load eats into its slack.
+- Both ready inputs, ``cache_req_ready`` and ``cache_st_ready``, arrive within
+  the 300 ps like any other input, since each decides its port register's
+  hold in the same cycle.
+
+Three things about the Liberty views need care:
+
+- The SRAM's placeholder model has one typical corner with flat tables, so
+  every arc through an SRAM is an estimate in both views. The constraints
+  derate the SRAM by 10% instead of 5% for that reason.
+- Each view is written in a session of its own corner, because a session with
+  both corners gives the fast model the slow clock-to-output delays. A top
+  must use ``trf_SS.lib`` for setup and ``trf_FF.lib`` for hold, each in its
+  own corner.
+- The model writer leaves the derates out of the clock-to-output arcs, so
+  those tables are scaled after writing, late groups by 1.05 and early groups
+  by 0.95. The check arcs carry the derates already. The views therefore
+  include the block's on-chip variation, and a top must not apply its own
+  derates to the block's arcs again.
+
+The views carry the functional mode only. ``scan_en`` has no arcs there, nor
+do the op bits that no format names. The views were written without drivers
+on the inputs, so the top's own drivers count once.
+
+Reset
+-----
+
+``rst_n`` is synchronous, active low and registered at its pin. The internal
+reset follows it by three cycles, so it is active in cycle t+3 for every
+cycle t at whose end ``rst_n`` is sampled low. ``rst_n`` must stay low for at least
+four cycles. The cache and the array must be reset with the block, the cache
+forgetting its outstanding requests and the array its B buffers.
+
+For ``rst_n`` sampled low at the end of cycles t0 to t1:
+
+============= ===================================================================
+Cycles        Block
+============= ===================================================================
+t0 to t0+2    Runs on, and transfers still happen. What is not complete by t0+3
+              is dropped
+t0+3 to t1+3  Internal reset. ``op_ready``, ``op_idle``, ``cache_req_valid``,
+              ``cache_st_valid``, ``array_a_valid`` and ``array_b_valid`` are low,
+              so no port transfers anything
+t1+4          ``op_ready`` and ``op_idle`` are high, and an op offered is accepted
+============= ===================================================================
+
+One reset empties the op queue and drops every op in progress, sets every
+tile to 16 rows by 64 bytes and zero, frees every physical tile, clears both
+B buffer records and drops every outstanding line request, so later
+responses are dropped. The SRAM contents and datapath registers keep their
+values, which no read can show. The first op may be offered from the cycle
+after ``rst_n`` rises and is held until ``op_ready`` rises in cycle t1+4.
+Nothing else needs to follow a reset. The bench's reset run resets the block
+ten times in mid-traffic, with ``rst_n`` low for 4 to 13 cycles, an op held
+through some of the resets and responses arriving during them.
 
 Scan
 ----
 
-The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
-of about 950 flops each (*estimate*). ``scan_en`` high selects shift and also
-enables every clock gate. It must be held low in functional mode. Every chain
-is built of ``SDFHx1`` flops, which have only an inverting output, so each
-chain inverts at every flop. The length of each chain and the polarity seen at
-its output will be listed with the netlist. The chains contain no lockup
-latches, so a lockup latch between this block and a neighbour's chain is the
-chip's to add.
+The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` and all 32 scan pins on the west edge. Every flop of the block is
+on a chain, as an ``SDFHx1`` flop that has only an inverting output, so a
+chain inverts at every flop. Pairs of inverters sit on some chains, so
+each chain's polarity counts flops and inverters together. The
+chains contain no lockup latches, so a lockup latch between this block and a
+neighbour's chain is the chip's to add.
+
+====== ============ ==================
+Chains Flops each   ``scan_out[i]``
+====== ============ ==================
+0-12   1,074        ``scan_in[i]`` as shifted in
+13-15  1,073        Inverted
+====== ============ ==================
+
+The lengths come from the stitch report (``build/trf/stitch/chains.rpt``)
+and the polarities from the scan check's chain list
+(``build/trf/checks/scan/chains.txt``), 17,181 flops in all.
+
+``scan_en`` high selects shift and also enables every clock gate. It is held
+low in functional mode, where it is not timed. The shift mode runs at
+200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
+functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
+slack in shift is +665 ps at SS (run 010). ``scan_en`` must therefore change
+only while the clock runs at the shift period, and the capture cycle after a
+shift runs at 200 MHz too.
 
 Power
 -----
 
-VDD and VSS are on the M8 and M9 straps, which are the block's supply pins.
-The block expects the core's bumps to feed its M9 straps, 50 um apart for each
-rail. It draws about 70 mW (*estimate*, about 3 W/mm2), of which the 16 SRAMs
-take 24 mW at 1.5 mW each. The block has one supply and no power gating.
+VDD and VSS are the block's only supplies, with no power gating. Their pins
+are the M8 and M9 straps, which run over the whole block.
 
-The block's share of the static IR-drop budget is 3% on each rail, measured
-from the bumps down to the cell rails. The package and bumps lie outside that
-share and must come from the chip's own, because the drops add.
+===== ========== ======= ======== ============================== ==============================
+Layer Direction  Width   Pitch    VDD                            VSS
+===== ========== ======= ======== ============================== ==============================
+M9    Vertical   2.0 um  10.0 um  30 straps, first at x 5.32 um  30 straps, first at x 10.32 um
+M8    Horizontal 1.9 um  5.8 um   13 straps, first at y 3.405 um 12 straps, first at y 6.305 um
+===== ========== ======= ======== ============================== ==============================
+
+The pitch is per net, and the two nets alternate at half of it.
+
+The IR figures assume the core's bumps on the M9 straps. Each rail has a bump
+every 50 um in x and y. The columns alternate VDD and VSS 25 um apart, and
+the array is centred on the die, so for this outline the columns lie at
+x = 15.32 + 25k um (VDD at even k) and the two rows at y 13.205 and
+63.205 um, 12 bumps per rail. The M9 straps are offset so that each bump
+lands on a strap of its own net. A bump is modelled as a 16 um pad that
+feeds the M9 strap under it at a point every 2 um. A chip whose bumps lie
+elsewhere must measure the drop again.
+
+The block's share of the static drop is 3% on each rail, from the bumps to the
+cell rails. The package and bumps lie outside that share and must come from
+the chip's own budget, because the drops add.
+
+==================================== ================ ==========
+Figure                               Value            Source
+==================================== ================ ==========
+Power on the workload                188.1 mW         run 010
+of which the 16 SRAMs                147.2 mW         run 010
+Static drop, VDD                     2.44% (17.1 mV)  run 010
+Static drop, VSS                     2.06% (14.4 mV)  run 010
+==================================== ================ ==========
+
+The SRAM figures rest on the placeholder model. The analysis gives each SRAM
+the power of its placeholder Liberty, 7.7 mW, plus the 1.5 mW of the limits,
+about 9.2 mW in all, where the requirements give 1.5 mW. The drop is
+therefore pessimistic, most of all around the SRAMs, and the worst VDD point
+is at the east-most SRAM (``u_group_1.g_slice[7]``). With 1.5 mW per SRAM
+the workload would draw about 65 mW. Most of the drop at that SRAM lies in
+the M8 straps that carry the current east from the last VDD bump column at
+x 265.3 um, and in M9 (run 008), so a chip with a bump column nearer the east
+edge lowers it.
+
+Physical hand-off
+-----------------
+
+The rows run east to west and fill the die, so the cell rails on the north
+and south edges are centred on the outline as a row boundary is. VDD lies on
+the north edge and VSS on the south edge. The M1 and M2 rails reach 9 nm past
+those edges, and the via stacks on them up to M7 reach up to 27 nm past
+(M5 and M6). The LEF obstructions stop at the outline and do not show these
+shapes. An abutting block must therefore put the same net on the shared row
+boundary, VDD under the cache and VSS over the array, or keep M1 to M7 clear
+for 27 nm. The M8 and M9 straps and supply pins end at the outline, and
+nothing reaches past the east and west edges.
+
+Signal pins are on M5 on the north and south edges and on M4 on the west
+edge. The LEF blocks M1 to M7 over the whole block except at the pins, which
+stay open by one track on every side. M8 and M9 carry only the supply straps.
 
 The array's obligations
 -----------------------
@@ -155,5 +278,28 @@ The cache's obligations
   requests outstanding.
 - Place store rows itself. ``cache_st_data`` is not aligned to
   ``cache_st_addr``, and ``cache_st_mask`` marks the bytes to write.
-- Forget its outstanding requests when the block is reset. The block drops a
-  response that arrives while it has no request outstanding.
+- Forget its outstanding requests when the block is reset, including those
+  accepted up to the cycle before the internal reset starts.
+
+Open items
+----------
+
+The block is not signed off. Each row below stands for one row of
+``signoff/pending`` under the same key, and the table follows that list. Both
+are ``tool:`` rows: the fault lies in the kit's SRAM abstract or in the
+sign-off command, and an own check stands in. The figures are from run 010.
+
+================================ ============================================== ==============================================
+Item                             Figure                                         What the integrator does
+================================ ============================================== ==============================================
+``trf:drc:rule/M4.S.2``          228 markers inside the SRAM's abstract, each   Expect them in the chip's DRC wherever the
+                                 between a signal pin and a supply stripe,      kit's ``fakeregfile_128x64`` abstract is
+                                 24 nm against 40 nm                            used. Only a corrected abstract clears them
+``trf:rtl``                      6,498 register next states and 4 outputs that  Nothing. ``make equiv`` proves the delivered
+                                 the RTL check cannot pair once the layout's    netlist equal to the RTL
+                                 597 register copies are in the netlist
+================================ ============================================== ==============================================
+
+Apart from these, the kit's DRC deck reported 56,872 markers in 12 rules that
+stock blocks of the kit also break (run 010), on the 50 of 248 windows that it
+samples. A chip's DRC will show them in every block of this kit.

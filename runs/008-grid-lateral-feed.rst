@@ -18,18 +18,18 @@ nodes. The voltages along the path to the worst pin, the east-most SRAM
 each via layer inside its footprint, give this split. The scripts for this
 were scratch work and are not committed.
 
-====================================== ============== ==============
-Part of the path (VDD)                 Grid of 04df698 Kept grid
-====================================== ============== ==============
-Bump to M9, along M9 to the M8 straps  6.83 mV        5.28 mV
-M9 to M8 (V8)                          0.11 mV        0.06 mV
-M8 from x 265 across to the SRAM       11.00 mV       8.83 mV
-Stack M8 to M5 (V7, V6, V5)            1.48 mV        1.25 mV
-M5 straps over the SRAM                0.35 mV        0.18 mV
-M5 to M4 (V4)                          0.75 mV        0.77 mV
-SRAM M4 stripes to its supply node     0.69 mV        0.68 mV
-Total at the SRAM                      21.19 mV       17.06 mV
-====================================== ============== ==============
+===================================== =============== =========
+Part of the path (VDD)                Grid of 04df698 Kept grid
+===================================== =============== =========
+Bump to M9, along M9 to the M8 straps 6.83 mV         5.28 mV
+M9 to M8 (V8)                         0.11 mV         0.06 mV
+M8 from x 265 across to the SRAM      11.00 mV        8.83 mV
+Stack M8 to M5 (V7, V6, V5)           1.48 mV         1.25 mV
+M5 straps over the SRAM               0.35 mV         0.18 mV
+M5 to M4 (V4)                         0.75 mV         0.77 mV
+SRAM M4 stripes to its supply node    0.69 mV         0.68 mV
+Total at the SRAM                     21.19 mV        17.06 mV
+===================================== =============== =========
 
 The nearest VDD bump column is at x 265.3, and nothing feeds the 40 um east
 of it but the horizontal M8 straps. The M8 run and the M9 straps that carry

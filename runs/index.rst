@@ -19,6 +19,10 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 005 grid change (--only ir)       55dd44b+    +4.2     0        +7.6      0         0       n/a
 006 full sign-off, clean clone    55dd44b     +11.1    0        +7.1      0         292     11,556
 007 split cuts (--only ir)        55dd44b+    +7.8     0        +8.6      0         62,320  n/a
+008 M8 1.9/5.8, M9 2.0 (--only)   04df698+    +8.9     0        +8.4      0         73      n/a
+008 same, fills cut (--only)      04df698+    +2.7     0        +10.0     0         0       n/a
+008 same, ECO margin 10 (--only)  04df698+    +8.9     0        +10.0     0         n/a     n/a
+010 full sign-off, clean clone    e69b7e8     +8.9     0        +10.0     0         0       11,619
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -26,7 +30,11 @@ Run 003's first two rows were intermediate layouts whose timing was read
 from estimated wires and is not listed. DRC in run 006 is the sign-off deck's
 count in rules that stock blocks do not break; earlier rows give the router's
 own count, and run 007's the router's. Runs 005 and 007 are 55dd44b with the
-grid changes they describe, neither of which was kept.
+grid changes they describe, neither of which was kept. From run 008 on, DRC
+is the sign-off deck's count of M6.W.2 only, on the same 50 of 248 windows,
+and leaves out the 228 M4.S.2 markers inside the SRAM abstract. Run 008's
+rows are the grid changes on the rebuilt design of 04df698 before they were
+committed in e181516.
 
 Records
 -------
@@ -38,3 +46,6 @@ Records
 - ``005-grid-attempt.rst``: M6 width and VDD drop, one grid change measured
 - ``006-full-signoff.rst``: the full sign-off from a clean checkout
 - ``007-grid-split-cuts.rst``: split via cuts in the SRAM stacks
+- ``008-grid-lateral-feed.rst``: the drop split along its path, the kept grid
+- ``009-rtl-check-register-copies.rst``: the RTL check against each layout step's netlist
+- ``010-clean-signoff.rst``: the full sign-off and record from a clean checkout
