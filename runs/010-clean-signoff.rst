@@ -61,8 +61,8 @@ Own checks on the final database
     CHECK views_lef_pins 0 0 PASS
     CHECK views_liberty_SS 1.3 2 PASS
     CHECK views_liberty_FF 0.6 2 PASS
-    CHECK views_sdc_func_signoff 1.49 1 FAIL
-    CHECK views_sdc_shift_signoff 1.28 1 FAIL
+    CHECK views_sdc_func_signoff 1.49 1 FAIL    (0.28 after the change below)
+    CHECK views_sdc_shift_signoff 1.28 1 FAIL   (0.49 after the change below)
     CHECK views_netlist_identical 0 0 PASS
     CHECK sram_m4_markers 0 0 PASS
 
@@ -72,10 +72,20 @@ stage, fanout and pipeline checks are in ``runs/reports/010-*.rpt``.
 The delivered SDC missed sign-off's slack by 1.49 ps (func) and 1.28 ps
 (shift) against the 1 ps that its check allows, and the check's bad input
 that moves sign-off's slack then passed. The SDC counts its port budgets
-from a reference clock arrival taken on the flow's own parasitics, while
-sign-off takes its reference on its own, and both worst paths are port
-paths. The check is being made to correct for that reference shift, and
-until it does the two items stand as misses of the own checks.
+from the register nearest the mean clock arrival on the flow's parasitics
+(``u_sequencer.delay_token[1][12]``), sign-off from its own
+(``u_rename.map_phys[3][0]``), and both worst paths are port paths. The
+check was changed to shift the port path groups by the difference of the two
+registers' arrivals on sign-off's parasitics, and was run again on this
+run's layout and report::
+
+    func: 1.49 ps apart as timed, 0.28 ps after the reference shift (limit 1)
+    shift: 1.28 ps apart as timed, 0.49 ps after the reference shift (limit 1)
+    CHECK views_sdc_func_reference 0 0 PASS
+    CHECK views_sdc_shift_reference 0 0 PASS
+
+All ten of its bad inputs were rejected in that run, ``moved_slack``
+included. The rest of ``make signoff`` was not repeated for this change.
 
 Figures against the last full run
 ---------------------------------
