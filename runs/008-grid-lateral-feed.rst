@@ -104,6 +104,9 @@ Hold at FF, sign-off     +7.1 ps        +8.4 ps           +10.0 ps
 The deck runs on 50 of the die's 248 windows in every run, so the marker
 counts are samples. The 73 M6.W.2 markers of the first build were the
 stack-high notch fills, which the kept grid cuts.
+The deck's own M6.W.2 expression, run in a scratch script over the whole
+die of each GDS, found 779 shapes in the grid of 04df698 and none in the
+final layout of run 010.
 
 The kept grid met both drop limits with room (2.44% and 2.06% against 3%,
 and under the 2.85% aimed at) and cleared M6.W.2 with no new rule and no
