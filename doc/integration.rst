@@ -284,8 +284,9 @@ The cache's obligations
 Open items
 ----------
 
-The block is not signed off. Each row below stands for one row of
-``signoff/pending`` under the same key, and the table follows that list. Both
+The block is not signed off. Release 1.0 (tag ``v1.0``) ended its release
+run in SIGNOFF FAIL on these two items only (run 011). Each row below stands
+for one row of ``signoff/pending`` under the same key, and the table follows that list. Both
 are ``tool:`` rows: the fault lies in the kit's SRAM abstract or in the
 sign-off command, and an own check stands in. The figures are from run 010.
 

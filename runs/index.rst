@@ -23,6 +23,7 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 008 same, fills cut (--only)      04df698+    +2.7     0        +10.0     0         0       n/a
 008 same, ECO margin 10 (--only)  04df698+    +8.9     0        +10.0     0         n/a     n/a
 010 full sign-off, clean clone    e69b7e8     +8.9     0        +10.0     0         0       11,619
+011 release run, clean clone      833c58c     +8.9     0        +10.0     0         0       11,619
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -49,3 +50,4 @@ Records
 - ``008-grid-lateral-feed.rst``: the drop split along its path, the kept grid
 - ``009-rtl-check-register-copies.rst``: the RTL check against each layout step's netlist
 - ``010-clean-signoff.rst``: the full sign-off and record from a clean checkout
+- ``011-release.rst``: the release run
