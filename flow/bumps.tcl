@@ -8,8 +8,11 @@ set bump_pad 16.0
 set bump_points_step 2.0
 
 set core_box [[ord::get_db_block] getCoreArea]
-set core_width [expr {double([$core_box dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set core_height [expr {double([$core_box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set core_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x [expr {double([$core_box xMin]) / $core_dbu}]
+set core_y [expr {double([$core_box yMin]) / $core_dbu}]
+set core_width [expr {double([$core_box dx]) / $core_dbu}]
+set core_height [expr {double([$core_box dy]) / $core_dbu}]
 
 set column_step [expr {$bump_pitch / 2}]
 set column_count [expr {int($core_width / $column_step)}]
@@ -21,7 +24,7 @@ set bumps {}
 for {set column 0} {$column < $column_count} {incr column} {
   set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
   for {set row 0} {$row < $bump_row_count} {incr row} {
-    lappend bumps [list $net [expr {$first_column + $column * $column_step}] \
-      [expr {$first_row + $row * $bump_pitch}]]
+    lappend bumps [list $net [expr {$core_x + $first_column + $column * $column_step}] \
+      [expr {$core_y + $first_row + $row * $bump_pitch}]]
   }
 }

@@ -46,17 +46,24 @@ if {[llength $srams] != 2 * $slice_count} {
 }
 
 # OUTLINE
+# The die is the frozen outline. The core leaves the top and bottom row of
+# sites empty, so the edge rails and the supply stacks on them stay inside
+# the die, where the neighbours abut.
 set row_site [$scan_master getSite]
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set row_count [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+lassign $die_size die_width die_height
+set core_bottom [expr {$core_inset_rows * $row_height}]
+set row_count [expr {round($die_height / $row_height) - 2 * $core_inset_rows}]
+set site_count [expr {round($die_width / $site_width)}]
 set core_height [expr {$row_count * $row_height}]
-set site_count [expr {round($aspect_ratio * $core_height / $site_width)}]
 set core_width [expr {$site_count * $site_width}]
+if {abs($core_height + 2 * $core_bottom - $die_height) > 1e-6 || abs($core_width - $die_width) > 1e-6} {
+  error "die $die_width by $die_height is not a whole number of rows and sites"
+}
 
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height] -site $site
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_bottom $core_width [expr {$core_bottom + $core_height}]] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # BANDS AND SLICES
@@ -73,7 +80,7 @@ set slice_width [expr {($core_width - $west_end_length) / $slice_count}]
 # face east into the channel, and group 1 faces west into the same channel.
 # The y origin sits on a multiple of the M4 pitch to put the pins on tracks.
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-set sram_y [expr {$m4_pitch * round(($south_depth + $sram_margin_y) / $m4_pitch)}]
+set sram_y [expr {$m4_pitch * round(($core_bottom + $south_depth + $sram_margin_y) / $m4_pitch)}]
 
 # The x origin is the site, within four of the slice's own, that keeps the
 # pin column farthest from an M5 track. Where a track runs over the pins,
@@ -141,20 +148,24 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + [master_area [$inst getMaster]]}]
   }
 }
-set die [expr {$core_width * $core_height}]
+set core [expr {$core_width * $core_height}]
+set north_top [expr {$core_bottom + $core_height}]
+set south_top [expr {$core_bottom + $south_depth}]
 file mkdir [stage_dir floorplan]
 set report [open [stage_dir floorplan]/floorplan.rpt w]
-puts $report [format "die            %.3f x %.3f um (%d rows, %d sites)" $core_width $core_height $row_count $site_count]
-puts $report [format "aspect         %.3f" [expr {$core_width / $core_height}]]
+puts $report [format "die            %.3f x %.3f um" $die_width $die_height]
+puts $report [format "core           %.3f x %.3f um at y %.3f (%d rows, %d sites)" $core_width $core_height \
+  $core_bottom $row_count $site_count]
+puts $report [format "aspect         %.3f (die)" [expr {$die_width / $die_height}]]
 puts $report [format "scan cells     %.1f um2 (%d flops at %s)" $cell_area $flop_count $scan_flop]
 puts $report [format "srams          %.1f um2" $sram_area]
 puts $report [format "taps           %.1f um2" $tap_area]
-puts $report [format "utilization    %.2f %% (scan netlist and SRAMs)" [expr {100.0 * ($cell_area + $sram_area) / $die}]]
-puts $report [format "with taps      %.2f %%" [expr {100.0 * ($cell_area + $sram_area + $tap_area) / $die}]]
+puts $report [format "utilization    %.2f %% of the core (scan netlist and SRAMs)" [expr {100.0 * ($cell_area + $sram_area) / $core}]]
+puts $report [format "with taps      %.2f %%" [expr {100.0 * ($cell_area + $sram_area + $tap_area) / $core}]]
 puts $report [format "west end       x 0 to %.3f" $west_end_length]
-puts $report [format "south band     y 0 to %.3f" $south_depth]
-puts $report [format "middle band    y %.3f to %.3f" $south_depth [expr {$south_depth + $middle_depth}]]
-puts $report [format "north band     y %.3f to %.3f (%.3f deep)" [expr {$south_depth + $middle_depth}] $core_height $north_depth]
+puts $report [format "south band     y %.3f to %.3f" $core_bottom $south_top]
+puts $report [format "middle band    y %.3f to %.3f" $south_top [expr {$south_top + $middle_depth}]]
+puts $report [format "north band     y %.3f to %.3f (%.3f deep)" [expr {$south_top + $middle_depth}] $north_top $north_depth]
 puts $report [format "slice width    %.3f" $slice_width]
 foreach key [lsort -dictionary [dict keys $placed]] {
   set inst [$block findInst [dict get $placed $key]]

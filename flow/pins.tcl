@@ -60,9 +60,11 @@ proc place_near {name edge position} {
 }
 
 # SUPPLY STACKS
-# The via stacks on the rails along the top and bottom edges have pads on the
-# pin layer, so the tracks beside them are taken before any pin is placed.
+# A via stack on a rail within a pin's length of the top or bottom edge has
+# a pad on the pin layer, so the tracks beside it are taken before any pin
+# is placed. With the core inset by a row no stack comes that close.
 set clearance 0.06
+set pin_reach 0.15
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -74,9 +76,9 @@ foreach net_name {VDD VSS} {
       if {$vertical_pin_layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
       set y0 [expr {double([$box yMin]) / $dbu}]
       set y1 [expr {double([$box yMax]) / $dbu}]
-      if {$y1 < 0.3} {
+      if {$y0 < $pin_reach} {
         set edge south
-      } elseif {$y0 > $die_height - 0.3} {
+      } elseif {$y1 > $die_height - $pin_reach} {
         set edge north
       } else {
         continue

@@ -41,8 +41,8 @@ set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL* *_ASAP7_75t_SL}
 
 # FLOORPLAN
-set target_utilization 0.62
-set aspect_ratio 4.0
+set die_size {305.64 76.41}     ;# frozen outline, 5660 sites by 283 rows
+set core_inset_rows 1           ;# empty rows at the north and south edges
 set west_end_length 19.0
 set north_band_share 0.35       ;# of the depth left beside the SRAM row
 set sram_margin_y 1.2           ;# middle band over the SRAM height, each side

@@ -1,5 +1,6 @@
 # TARGETS
-set target_utilization 0.62
+set target_die {305.64 76.41}    ;# frozen outline
+set target_utilization 0.62      ;# of the core, from the scan netlist
 set utilization_growth 0.08      ;# taps, port buffers, clones and repair
 set target_aspect 4.0
 set target_chains 16
@@ -36,11 +37,9 @@ proc run_checks {} {
   set height [micron [$die dy]]
 
   # FLOW SETTINGS
-  if {abs($target_utilization - $::target_utilization) > 1e-6} {
-    fail "settings: utilization $target_utilization, target $::target_utilization"
-  }
-  if {abs($aspect_ratio - $::target_aspect) > 1e-6} {
-    fail "settings: aspect ratio $aspect_ratio, target $::target_aspect"
+  if {[llength $die_size] != 2 || abs([lindex $die_size 0] - [lindex $::target_die 0]) > 1e-6 || \
+      abs([lindex $die_size 1] - [lindex $::target_die 1]) > 1e-6} {
+    fail "settings: die $die_size, frozen outline $::target_die"
   }
   if {[lindex $signal_layers end] ne $::top_signal_layer || [lindex $clock_layers end] ne $::top_signal_layer} {
     fail "settings: signals up to [lindex $signal_layers end], clock up to [lindex $clock_layers end], target $::top_signal_layer"
@@ -57,9 +56,33 @@ proc run_checks {} {
     }
   }
 
-  # OUTLINE AND UTILIZATION
+  # OUTLINE, CORE AND UTILIZATION
+  # The core spans the die's width and leaves whole rows empty at the north
+  # and south edges, so no rail or stack on an edge row crosses the outline.
+  if {abs($width - [lindex $::target_die 0]) > 1e-6 || abs($height - [lindex $::target_die 1]) > 1e-6} {
+    fail [format "outline: %.3f by %.3f um, frozen outline %.2f by %.2f" $width $height {*}$::target_die]
+  }
   if {abs($width / $height - $::target_aspect) > 0.005 * $::target_aspect} {
     fail [format "outline: %.3f by %.3f um is not %.0f to 1" $width $height $::target_aspect]
+  }
+  set core [$block getCoreArea]
+  set row_height [micron [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set inset_south [micron [expr {[$core yMin] - [$die yMin]}]]
+  set inset_north [micron [expr {[$die yMax] - [$core yMax]}]]
+  if {[$core xMin] != [$die xMin] || [$core xMax] != [$die xMax]} {
+    fail "core: does not span the die's width"
+  }
+  foreach {edge inset} [list south $inset_south north $inset_north] {
+    if {$inset < $row_height - 1e-6 || abs($inset / $row_height - round($inset / $row_height)) > 1e-6} {
+      fail [format "core: inset %.3f um at the %s edge, expected whole rows of %.3f um" $inset $edge $row_height]
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      fail "core: row [$row getName] lies outside the core"
+      break
+    }
   }
   set cell_area 0.0
   set srams {}
@@ -72,7 +95,7 @@ proc run_checks {} {
     }
     set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
   }
-  set utilization [expr {$cell_area / ($width * $height)}]
+  set utilization [expr {$cell_area / ([micron [$core dx]] * [micron [$core dy]])}]
   if {$utilization < $::target_utilization - 0.01 || $utilization > $::target_utilization + $::utilization_growth} {
     fail [format "utilization: %.1f %% of the core, target %.0f %% plus up to %.0f points" \
       [expr {100 * $utilization}] [expr {100 * $::target_utilization}] [expr {100 * $::utilization_growth}]]

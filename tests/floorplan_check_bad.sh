@@ -42,4 +42,11 @@ awk '
   { print }' "$good_def" > "$work/moved_pin.def"
 expect_failure moved_pin "array_a_data\[40\] is on the north edge"
 
+# ROW ON THE SOUTH EDGE
+# A row of sites is added below the first, so the core reaches the die edge.
+awk '!done && /^ROW / { line = $0; sub(/^ROW [^ ]+/, "ROW ROW_EDGE", line); split($0, field, " ");
+  sub(" " field[4] " " field[5] " ", " " field[4] " " (field[5] - 270) " ", line); sub(/ N /, " FS ", line);
+  print line; done = 1 } { print }' "$good_def" > "$work/edge_row.def"
+expect_failure edge_row "core: inset 0.000 um at the south edge"
+
 exit $status
