@@ -89,6 +89,7 @@ include flow/reports.mk
 include tests/checks.mk
 include tests/views.mk
 include tests/drc.mk
+include tests/outline.mk
 
 # SIMULATION
 # The test command of the README: every bench run at 16 lanes and the FP32 model check.
@@ -112,8 +113,8 @@ SIGNOFF_FLAGS =
 signoff: route views clock-report
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
-	$(MAKE) -k views-check drc-sram-check || status=1; \
-	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad || status=1; \
+	$(MAKE) -k views-check drc-sram-check outline-check || status=1; \
+	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad outline-check-bad || status=1; \
 	exit $$status
 
 clean:
