@@ -52,7 +52,7 @@ lane 5 ``r1_shift[0]``                      lane 5 ``r2_sum[23]``               
 
 The first two are the C read stage (SRAM access, group mux and exponent
 compare). ``c_group_s1`` fans out to every lane and is on the cloning list,
-so we left both to placement. Synthesis' own estimate with repair met every
+so both were left to placement. Synthesis' own estimate with repair met every
 path, the closest at +1.7 ps.
 
 Not checked here

@@ -10,10 +10,10 @@ Where the drop is
 -----------------
 
 Sign-off writes the current of every grid segment and the voltage of every
-cell and macro pin, but no node voltages. We exported the VDD grid of
-sign-off's own database as a resistor network, fixed every pin and feed
-point at the voltage that sign-off reported, and solved for the inner
-nodes. The voltages along the path to the worst pin, the east-most SRAM
+cell and macro pin, but no node voltages. The VDD grid of sign-off's own
+database was exported as a resistor network, every pin and feed point was
+fixed at the voltage that sign-off reported, and the inner nodes were
+solved for. The voltages along the path to the worst pin, the east-most SRAM
 (``u_group_1.g_slice[7]``, x 296.6 to 304.9 um), weighted by the current of
 each via layer inside its footprint, give this split. The scripts for this
 were scratch work and are not committed.
@@ -79,7 +79,7 @@ Grid (M8 width/pitch, M9 width)  VDD, quick  VSS, quick
 ================================ =========== ===========
 
 The 6.0 um pitch, which run 005 also used, is worse for VDD at the SRAM
-than its width suggests. We did not find out why. Narrower M9 pitches
+than its width suggests. The cause was not found. Narrower M9 pitches
 (7.14 and 5.56 um) fit the bump columns but disconnected the feed points
 in these builds and were dropped.
 

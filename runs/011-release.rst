@@ -24,7 +24,9 @@ The release bars let no item stay open, so the two ``tool:`` rows of
 check passed, lock and record included: each recorded figure lay within 2%
 of ``runs/signoff.csv``. The figures are those of run 010.
 
-We tagged this state ``v1.0`` as the hand-off to integration with that
-verdict. It is not signed off. The two items need a corrected SRAM abstract
-from the kit and a sign-off command whose RTL check pairs the layout's
-register copies.
+This state, commit 3d5b914, was handed to integration as release 1.0
+with that verdict. It is not signed off. The release is known by its
+commit, because the repository as handed over holds only branch ``main``
+and the annotated tag ``v1.0`` made on it did not travel with it. The two
+items need a corrected SRAM abstract from the kit and a sign-off command
+whose RTL check pairs the layout's register copies.
