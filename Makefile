@@ -90,6 +90,7 @@ include tests/checks.mk
 include tests/views.mk
 include tests/drc.mk
 include tests/outline.mk
+include tests/power.mk
 
 # SIMULATION
 # The test command of the README: every bench run at 16 lanes and the FP32 model check.
