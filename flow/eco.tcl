@@ -23,9 +23,9 @@ proc findings {} {
 set before [findings]
 report_checks -path_delay max -scene slow -group_path_count 20 -digits 1 > $report_dir/timing_setup_before.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/timing_hold_before.rpt
-# Setup below the ECO's own margin also starts a round, so the margin
-# holds for the wires that sign-off extracts.
-set work [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < 0 || \
+# Setup or hold below the ECO's own margins also starts a round, so the
+# margins hold for the wires that sign-off extracts.
+set work [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin || \
   [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 
 # Instances by master and place, and nets by the pins on them, to find

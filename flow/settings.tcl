@@ -110,11 +110,12 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
+set port_gate_limit 15          ;# ps between a gate's port registers and the mean
 
 # TIMING REPAIR
 set hold_margin 10
 set eco_setup_margin 10         ;# ps kept by the ECO for the new wires of touched nets and later changes
-set eco_hold_margin 3           ;# ps, so the ECO pads little beyond the misses
+set eco_hold_margin 11          ;# ps, the repairs' 10 and 1 for the extraction
 
 # GLOBAL ROUTE
 # Share of each layer's tracks kept back from the global router. The M7
@@ -173,13 +174,16 @@ proc open_corners {previous {parasitics none}} {
 
 # The functional constraints hold scan_en at 0. Behind the tree the flow
 # leaves it free, so that hold repair also covers the paths from scan_en,
-# which the shift mode times. Their setup belongs to the shift mode's 5 ns
-# and is not timed here.
+# which the shift mode times. Their setup belongs to the shift mode, where
+# scan_en has 3 ns inside the block (5 ns period, 2 ns outside). The flow
+# gives them a maximum delay instead of the functional period, so that the
+# repairs keep its tree fast, with about 0.7 ns of that to spare.
+set scan_enable_max_delay 2700  ;# ps from the clock edge, with the 390 ps outside
 proc read_constraints {} {
   read_sdc $::func_sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    set_max_delay $::scan_enable_max_delay -from [get_ports scan_en]
   }
 }
 
