@@ -145,6 +145,86 @@ dict for {pin_name tap} $sram_taps {
   set_dont_touch [[[$buffer findITerm Y] getNet] getName]
 }
 
+# PORT REGISTER GATES
+# Port budgets count from the registers' mean clock arrival, so a port
+# register far from that mean takes its lead or lag out of the budget. A
+# clock gate whose port registers lie on average more than port_gate_limit
+# behind the mean at SS takes its clock from the net one buffer higher up
+# the tree, where that brings them at least 5 ps nearer the mean. One that
+# lies as far ahead gets a buffer in front of it. Up to four rounds.
+set clock_registers {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell_name [get_property [$pin instance] ref_name]
+  if {$cell_name ne $sram_master && ![string match ICG* $cell_name]} {
+    lappend clock_registers $pin
+  }
+}
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+set port_gates {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+  if {[get_property $pin is_port]} continue
+  set clock_iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  if {$clock_iterm eq "NULL"} continue
+  set net [$clock_iterm getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq {}} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend port_gates [[$driver getInst] getName] [get_pins [get_full_name [$pin instance]]/CLK]
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set delay_master [[ord::get_db] findMaster $sram_clock_buffer]
+set gate_moves 0
+for {set round 0} {$round < 4} {incr round} {
+  set centre [mean [lmap pin $clock_registers {clock_arrival $pin slow}]]
+  set moved 0
+  dict for {gate_name pins} $port_gates {
+    set offset [expr {[mean [lmap pin [lsort -unique $pins] {clock_arrival $pin slow}]] - $centre}]
+    set gate [$block findInst $gate_name]
+    set clock_iterm [$gate findITerm CLK]
+    set net [$clock_iterm getNet]
+    set driver [driver_iterm $net]
+    if {$offset > $port_gate_limit && $driver ne "NULL" && \
+        [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {[$parent getBTerms] ne {}} continue
+      set stage [expr {[clock_arrival [sta::db_to_sta_pin $clock_iterm] slow] - \
+        [clock_arrival [sta::db_to_sta_pin [[$driver getInst] findITerm A]] slow]}]
+      if {abs($offset - $stage) > $offset - 5.0} continue
+      $clock_iterm disconnect
+      $clock_iterm connect $parent
+    } elseif {$offset < -$port_gate_limit} {
+      set buffer [odb::dbInst_create $block $delay_master ${gate_name}_clock_delay$round]
+      set output [odb::dbNet_create $block ${gate_name}_clock_delay$round]
+      $output setSigType CLOCK
+      $clock_iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $clock_iterm connect $output
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+    } else {
+      continue
+    }
+    puts [format "port registers behind %s at %+.1f ps from the mean, round %d" $gate_name $offset $round]
+    incr moved
+  }
+  if {$moved == 0} break
+  incr gate_moves $moved
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "moved $gate_moves clock gates of port registers"
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again.
