@@ -8,8 +8,8 @@ is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
 RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
-The figures below come from the layout of commit e69b7e8, which the full
-sign-off of run 010 measured. Each names the run or the report it is read
+The figures below are those of release 1.1. They come from the layout of
+commit 4e67d49, which the full sign-off of run 013 measured. Each names the run or the report it is read
 from.
 
 Views
@@ -50,27 +50,28 @@ that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
 ``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.4 ps of slew at SS,
-13.7 ps at FF), without derates, in ps. They come from the layout of run 010.
+13.7 ps at FF), without derates, in ps. They come from the layout of run 013.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,181 registers      early    264.7    290.2    321.0    56.3
-SS      17,181 registers      late     276.9    304.0    335.7    58.7
-SS      32 SRAM clock pins    early    206.3    250.5    267.2    60.9
-SS      32 SRAM clock pins    late     210.5    258.1    275.9    65.4
-FF      17,181 registers      early    155.4    174.0    195.7    40.4
-FF      17,181 registers      late     161.4    180.6    203.0    41.5
-FF      32 SRAM clock pins    early    125.5    151.9    164.8    39.4
-FF      32 SRAM clock pins    late     127.7    156.0    169.7    42.0
+SS      17,177 registers      early    263.8    283.4    301.0    37.2
+SS      17,177 registers      late     277.7    297.0    315.0    37.3
+SS      32 SRAM clock pins    early    205.4    237.9    261.2    55.8
+SS      32 SRAM clock pins    late     208.8    245.3    269.5    60.7
+FF      17,177 registers      early    151.6    168.2    180.2    28.6
+FF      17,177 registers      late     158.7    174.9    187.2    28.6
+FF      32 SRAM clock pins    early    119.4    142.6    157.8    38.4
+FF      32 SRAM clock pins    late     121.3    146.7    162.9    41.6
 ======= ===================== ======== ======== ======== ======== ========
 
 Early and late differ by 2 to 5% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,896 port registers on their own. Their
-mean is within 3 ps of the mean of all registers, and sign-off found every
-port register within 25.1 ps of it (run 010, limit 5% of the period or
-30 ps).
+the block's 5% derates, and the 2,900 port registers on their own. Their
+mean is within 1 ps of the mean of all registers, and sign-off found every
+port register within 15.1 ps of it in the functional mode and every register
+within 19.6 ps in shift (run 013). Sign-off allows 5% of the mode's period
+(35.7 ps and 250 ps), and the project aims at 30 ps.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
 inputs, which is why their insertion delay is shorter. They need nothing
@@ -180,10 +181,12 @@ and the polarities from the scan check's chain list
 (``build/trf/checks/scan/chains.txt``), 17,181 flops in all.
 
 ``scan_en`` high selects shift and also enables every clock gate. It is held
-low in functional mode, where it is not timed. The shift mode runs at
+low in functional mode, where sign-off does not time it. The flow gives it a
+maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
+that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
 functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +665 ps at SS (run 010). ``scan_en`` must therefore change
+slack in shift is +1,051 ps at SS (run 013). ``scan_en`` must therefore change
 only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
 
@@ -218,10 +221,10 @@ the chip's own budget, because the drops add.
 ==================================== ================ ==========
 Figure                               Value            Source
 ==================================== ================ ==========
-Power on the workload                188.1 mW         run 010
-of which the 16 SRAMs                147.2 mW         run 010
-Static drop, VDD                     2.44% (17.1 mV)  run 010
-Static drop, VSS                     2.06% (14.4 mV)  run 010
+Power on the workload                187.8 mW         run 013
+of which the 16 SRAMs                147.2 mW         run 013
+Static drop, VDD                     2.62% (18.3 mV)  run 013
+Static drop, VSS                     2.00% (14.0 mV)  run 013
 ==================================== ================ ==========
 
 The SRAM figures rest on the placeholder model. The analysis gives each SRAM
@@ -237,19 +240,26 @@ edge lowers it.
 Physical hand-off
 -----------------
 
-The rows run east to west and fill the die, so the cell rails on the north
-and south edges are centred on the outline as a row boundary is. VDD lies on
-the north edge and VSS on the south edge. The M1 and M2 rails reach 9 nm past
-those edges, and the via stacks on them up to M7 reach up to 27 nm past
-(M5 and M6). The LEF obstructions stop at the outline and do not show these
-shapes. An abutting block must therefore put the same net on the shared row
-boundary, VDD under the cache and VSS over the array, or keep M1 to M7 clear
-for 27 nm. The M8 and M9 straps and supply pins end at the outline, and
-nothing reaches past the east and west edges.
+The die is 305.64 by 76.41 um. The rows span its full width but leave one
+row of sites (0.27 um) empty at the north and south edges, so the core runs
+from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The scan
+netlist and the SRAMs fill 62.6% of the core when it is planned, and the
+routed cells (standard cells without taps and fill, and the SRAMs) fill
+69.8% (run 013) of it. The core's edge rails, VSS on the south core edge and VDD on
+the north one, and the via stacks on them lie at least 243 nm inside the
+outline.
+
+No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
+pins and labels end at or inside the die on all four edges. ``make
+outline-check`` reads every layer of the flattened GDS against the DEF's
+die and found none in run 013. An abutting block needs no clearance from
+this block beyond what the LEF shows. The M8 and M9 straps and supply pins
+run from y 0.261 to 76.149 um and reach the east and west edges.
 
 Signal pins are on M5 on the north and south edges and on M4 on the west
-edge. The LEF blocks M1 to M7 over the whole block except at the pins, which
-stay open by one track on every side. M8 and M9 carry only the supply straps.
+edge, each 84 nm long from the outline inwards. The LEF blocks M1 to M7
+over the whole block except at the pins, which stay open by one track on
+every side. M8 and M9 carry only the supply straps.
 
 The array's obligations
 -----------------------
@@ -284,23 +294,24 @@ The cache's obligations
 Open items
 ----------
 
-The block is not signed off. Release 1.0 (tag ``v1.0``) ended its release
-run in SIGNOFF FAIL on these two items only (run 011). Each row below stands
+The block is not signed off. Release 1.0 (commit 3d5b914) ended its release
+run in SIGNOFF FAIL on these two items only (run 011), and release 1.1 in
+RELEASE11 (run 014). Each row below stands
 for one row of ``signoff/pending`` under the same key, and the table follows that list. Both
 are ``tool:`` rows: the fault lies in the kit's SRAM abstract or in the
-sign-off command, and an own check stands in. The figures are from run 010.
+sign-off command, and an own check stands in. The figures are from run 013.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          228 markers inside the SRAM's abstract, each   Expect them in the chip's DRC wherever the
+``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract, each   Expect them in the chip's DRC wherever the
                                  between a signal pin and a supply stripe,      kit's ``fakeregfile_128x64`` abstract is
                                  24 nm against 40 nm                            used. Only a corrected abstract clears them
-``trf:rtl``                      6,498 register next states and 4 outputs that  Nothing. ``make equiv`` proves the delivered
+``trf:rtl``                      6,438 register next states and 4 outputs that  Nothing. ``make equiv`` proves the delivered
                                  the RTL check cannot pair once the layout's    netlist equal to the RTL
                                  597 register copies are in the netlist
 ================================ ============================================== ==============================================
 
-Apart from these, the kit's DRC deck reported 56,872 markers in 12 rules that
-stock blocks of the kit also break (run 010), on the 50 of 248 windows that it
+Apart from these, the kit's DRC deck reported 56,749 markers in 12 rules that
+stock blocks of the kit also break (run 013), on the 50 of 248 windows that it
 samples. A chip's DRC will show them in every block of this kit.

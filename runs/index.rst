@@ -24,6 +24,8 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 008 same, ECO margin 10 (--only)  04df698+    +8.9     0        +10.0     0         n/a     n/a
 010 full sign-off, clean clone    e69b7e8     +8.9     0        +10.0     0         0       11,619
 011 release run, clean clone      833c58c     +8.9     0        +10.0     0         0       11,619
+012 inset core, clean clone       ddb44d3     +16.5    0        +10.5     0         0       11,585
+013 full sign-off, clean clone    4e67d49     +14.8    0        +10.5     0         0       11,572
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -51,3 +53,5 @@ Records
 - ``009-rtl-check-register-copies.rst``: the RTL check against each layout step's netlist
 - ``010-clean-signoff.rst``: the full sign-off and record from a clean checkout
 - ``011-release.rst``: the release run
+- ``012-inset-core-signoff.rst``: the core inset, the outline check, the shift margin lost and why
+- ``013-release-1.1-signoff.rst``: the full sign-off and record of release 1.1
