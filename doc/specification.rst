@@ -67,7 +67,7 @@ Every port is registered inside the block, next to its own pins, because the
 port budgets leave about 300 ps inside the block (see Port budgets). The two
 ready inputs are the exception. ``cache_req_ready`` and ``cache_st_ready`` must
 decide in their own cycle whether the port register holds, so each drives the
-hold of its own port register directly. Registered copies of them feed the
+clock gate enables of its own port register directly. Registered copies of them feed the
 store credit count and the count of outstanding requests.
 
 Ops and dispatch
@@ -362,10 +362,63 @@ edge. The SRAMs need 50 ps of hold on every input at every corner
 drive them, which gives that hold margin and also gives the SRAM read stage 50
 ps more. Hold buffers are added only where the early clock is not enough.
 
-Datapath register banks sit behind ``trf_clock_gate``, enabled by their
-registered valid, with at most one gate for each 64 flops of one slice. A
-512-bit bank thus has eight gates, one in each slice. ``scan_en`` drives the
-test enable of every gate, so every flop is clocked in shift mode.
+Every register bank that holds its value on some cycles sits behind
+``trf_clock_gate``, which the bank's own load enable opens. For a datapath
+bank that is its registered valid. For a control bank it is the write, push
+or step enable, so each entry of the op queue, of the sequencer and of the
+load unit's tracking FIFO and skid buffer has a gate of its own. A bank that
+spans the slices has at most one gate for each 64 flops of one slice. A
+512-bit bank thus has eight gates, one in each slice, while a 64-bit byte mask
+or the eight slice copies of a read address share one gate. ``scan_en`` drives
+the test enable of every gate, so every flop is clocked in shift mode.
+
+The shape table and ``st_reading`` have a reset behind their gates, so their
+gates also open while the internal reset is active. The synthesized netlist
+has 295 gates, and 15,938 of its 16,584 flops are behind one. The remaining
+flops stay on ``clk``, because they load in every cycle or because their own
+enable covers fewer than about 8 flops, which does not pay for a gate.
+
+.. list-table:: Registers left on the ungated clock
+   :header-rows: 1
+   :widths: 52 8 40
+
+   * - Registers
+     - Flops
+     - Reason
+   * - ``u_store.pipe_addr``, ``pipe_colsb``, ``pipe_entry``, ``pipe_group``,
+       ``pipe_zero``
+     - 100
+     - Store read pipeline, loads every cycle
+   * - ``u_load.head``
+     - 24
+     - Head of the tracking FIFO, loads every cycle
+   * - ``u_sequencer.row_wait``, ``u_rename.rd_count``, ``u_load.busy_count``
+     - 124
+     - Counters, written every cycle
+   * - ``u_load.u_rotator.coarse_rot``, ``merge_fine``, ``fine_rot``
+     - 9
+     - Rotate amounts, load every cycle and are cloned by the layout
+   * - ``u_sequencer.rd_en_g0``, ``rd_en_g1``, ``u_group_*.sram_wen``,
+       ``u_load.ld_done_phys``, ``u_store.st_done_phys``
+     - 40
+     - Load every cycle
+   * - Reset pipeline, valids, flags and strobes (such as ``delay_valid`` and
+       the lanes' ``valid_1`` to ``valid_3``)
+     - 127
+     - One or two flops for each enable, most load every cycle
+   * - ``u_rename.map_phys``, ``wr_count``, ``free``, ``mapped``, ``ld_wr``,
+       ``role``, ``map_valid``
+     - 144
+     - Per-tile state, 1 to 4 flops for each enable
+   * - ``u_sequencer.tag_phys``, ``buf_wait``, ``a_row``, ``b_row`` and the
+       other A and B phase state, ``u_array_port.array_a_buf``,
+       ``array_b_buf``, ``array_b_row``
+     - 38
+     - 1 to 4 flops for each enable
+   * - Pointers and counts of the FIFOs in the load unit, store path, op queue
+       and sequencer
+     - 40
+     - 1 to 6 flops for each enable
 
 Scan
 ----
@@ -530,7 +583,7 @@ Path                         Outside Inside   Covers
 Op port in and out           390 ps  304 ps   Pin to port register or register to pin, within 19 um
 ``rst_n``, ``scan_*``        390 ps  304 ps   As the op port
 Cache port in and out        300 ps  394 ps   Pin to byte-sliced port register
-``cache_req_ready``          300 ps  394 ps   Hold of the 65 request flops beside its pin
+``cache_req_ready``          300 ps  394 ps   Gate enable of the 58 request address flops and the request valid, beside its pin
 ``cache_st_ready``           300 ps  394 ps   Gate enables of the store port bank, about 310 ps after gate setup and derate
 Array port in and out        285 ps  409 ps   Pin to port register in the south band
 Every port in ``shift``      2.0 ns  2.98 ns  5.0 ns period

@@ -84,6 +84,7 @@ module trf #(
     .clk          (clk),
     .rst          (rst),
     .port_rst     (rst_tree),
+    .scan_en      (scan_en),
     .op_valid     (op_valid),
     .op_ready     (op_ready),
     .op_data      (op_data),
@@ -149,6 +150,7 @@ module trf #(
   trf_rename u_rename (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_cfg          (head_cfg),
     .head_cfg_ok       (head_cfg_ok),
@@ -240,6 +242,7 @@ module trf #(
   ) u_sequencer (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .mma_valid         (mma_valid),
     .mma_ready         (mma_ready),
     .mma_rows          (head_rows_c),

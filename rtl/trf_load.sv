@@ -60,6 +60,7 @@ module trf_load #(
   logic [31:0] next_stride;
   logic [4:0]  next_rows;
   logic [6:0]  next_colsb;
+  logic        next_clk;
   logic        gen_start;
 
   assign ld_accept = ld_valid && ld_ready;
@@ -74,14 +75,19 @@ module trf_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ld_accept) begin
-      next_phys <= ld_phys;
-      next_base <= ld_base;
-      next_stride <= ld_stride;
-      next_rows <= ld_rows;
-      next_colsb <= ld_colsb;
-    end
+  trf_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (ld_accept),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_phys <= ld_phys;
+    next_base <= ld_base;
+    next_stride <= ld_stride;
+    next_rows <= ld_rows;
+    next_colsb <= ld_colsb;
   end
 
   // MEMORY ORDER
@@ -130,6 +136,9 @@ module trf_load #(
   logic        tag_full;
   logic [57:0] gen_line;
   load_tag_t   gen_tag;
+  logic        gen_clk;
+  logic        gen_step_clk;
+  logic        gen_second_clk;
 
   assign gen_split = ({1'b0, gen_low[5:0]} + gen_colsb) > 7'd64;
   assign gen_issue = gen_active && !wait_store && !wb_due[gen_phys[3]] && !skid_full && !tag_full;
@@ -162,17 +171,34 @@ module trf_load #(
   assign gen_high = gen_high_q + {{30{gen_high_step[1]}}, gen_high_step};
   assign gen_low_sum = {1'b0, gen_low} + {1'b0, gen_stride};
 
-  always_ff @(posedge clk) begin
+  trf_clock_gate u_gen_gate (
+    .clk         (clk),
+    .enable      (gen_start),
+    .test_enable (scan_en),
+    .gated_clk   (gen_clk)
+  );
+
+  trf_clock_gate u_gen_step_gate (
+    .clk         (clk),
+    .enable      (gen_start || gen_row_done),
+    .test_enable (scan_en),
+    .gated_clk   (gen_step_clk)
+  );
+
+  always_ff @(posedge gen_clk) begin
+    gen_phys <= next_phys;
+    gen_stride <= next_stride;
+    gen_colsb <= next_colsb;
+  end
+
+  always_ff @(posedge gen_step_clk) begin
     if (gen_start) begin
-      gen_phys <= next_phys;
       gen_low <= next_base[31:0];
       gen_high_q <= next_base[63:32];
       gen_high_step <= 2'd0;
-      gen_stride <= next_stride;
-      gen_colsb <= next_colsb;
       gen_row <= 4'd0;
       gen_rows_left <= next_rows;
-    end else if (gen_row_done) begin
+    end else begin
       gen_low <= gen_low_sum[31:0];
       gen_high_q <= gen_high;
       gen_high_step <= {1'b0, gen_low_sum[32]} - {1'b0, gen_stride[31]};
@@ -194,10 +220,15 @@ module trf_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gen_issue && gen_split && !gen_second) begin
-      gen_second_line <= {gen_line_carry ? gen_high_next : gen_high, gen_line_low_next};
-    end
+  trf_clock_gate u_gen_second_gate (
+    .clk         (clk),
+    .enable      (gen_issue && gen_split && !gen_second),
+    .test_enable (scan_en),
+    .gated_clk   (gen_second_clk)
+  );
+
+  always_ff @(posedge gen_second_clk) begin
+    gen_second_line <= {gen_line_carry ? gen_high_next : gen_high, gen_line_low_next};
   end
 
   // REQUEST SKID BUFFER
@@ -230,15 +261,31 @@ module trf_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gen_issue) begin
-      skid_line[skid_wr_ptr] <= gen_line;
+  for (genvar k = 0; k < 2; k++) begin : g_skid_entry
+    logic        write_here;
+    logic        entry_clk;
+    logic [57:0] line_q;
+
+    assign write_here = gen_issue && skid_wr_ptr == 1'(k);
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line_q <= gen_line;
     end
+
+    assign skid_line[k] = line_q;
   end
 
   // REQUEST PORT REGISTER
 
   logic [57:0] req_line;
+  logic        req_clk;
   logic        req_accept_q;
 
   always_ff @(posedge clk) begin
@@ -249,10 +296,17 @@ module trf_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      req_line <= skid_line[skid_rd_ptr];
-    end
+  // cache_req_ready decides the hold in its own cycle, through this gate's
+  // enable.
+  trf_clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (skid_pop),
+    .test_enable (scan_en),
+    .gated_clk   (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_line <= skid_line[skid_rd_ptr];
   end
 
   always_ff @(posedge clk) begin
@@ -297,10 +351,25 @@ module trf_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gen_issue) begin
-      tag_mem[tag_wr_ptr] <= gen_tag;
+  for (genvar k = 0; k < TAG_DEPTH; k++) begin : g_tag_entry
+    logic      write_here;
+    logic      entry_clk;
+    load_tag_t tag_q;
+
+    assign write_here = gen_issue && tag_wr_ptr == TAG_PTR'(k);
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag_q <= gen_tag;
     end
+
+    assign tag_mem[k] = tag_q;
   end
 
   // The head register keeps the FIFO read mux out of the merge stage. A tag

@@ -3,6 +3,7 @@ module trf_op_queue (
   input  logic         clk,
   input  logic         rst,
   input  logic         port_rst,           // the reset one cycle ahead, for the port flops
+  input  logic         scan_en,
 
   input  logic         op_valid,
   output logic         op_ready,
@@ -44,6 +45,7 @@ module trf_op_queue (
 
   logic         port_valid;
   logic [127:0] port_data;
+  logic         port_clk;
   logic         accept;
 
   assign accept = op_valid && op_ready;
@@ -56,10 +58,15 @@ module trf_op_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      port_data <= op_data;
-    end
+  trf_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= op_data;
   end
 
   // DECODE
@@ -109,26 +116,60 @@ module trf_op_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (push && write_index == 3'(k)) begin
-        entry_cfg[k] <= port_opcode == OPCODE_CFG;
-        entry_cfg_ok[k] <= port_cfg_ok;
-        entry_load[k] <= port_opcode == OPCODE_LOAD;
-        entry_store[k] <= port_opcode == OPCODE_STORE;
-        entry_zero[k] <= port_opcode == OPCODE_ZERO;
-        entry_mma[k] <= port_opcode == OPCODE_MMA;
-        entry_data[k] <= port_data;
-      end else if (pop && k < DEPTH - 1) begin
-        entry_cfg[k] <= entry_cfg[k + 1];
-        entry_cfg_ok[k] <= entry_cfg_ok[k + 1];
-        entry_load[k] <= entry_load[k + 1];
-        entry_store[k] <= entry_store[k + 1];
-        entry_zero[k] <= entry_zero[k + 1];
-        entry_mma[k] <= entry_mma[k + 1];
-        entry_data[k] <= entry_data[k + 1];
+  // Each entry takes the port register on a push into it and the entry above
+  // it on a pop. The last entry only takes pushes, so it names itself as the
+  // entry above.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    localparam int ABOVE = k < DEPTH - 1 ? k + 1 : k;
+
+    logic         push_here;
+    logic         shift_here;
+    logic         entry_clk;
+    logic         cfg_q;
+    logic         cfg_ok_q;
+    logic         load_q;
+    logic         store_q;
+    logic         zero_q;
+    logic         mma_q;
+    logic [127:0] data_q;
+
+    assign push_here = push && write_index == 3'(k);
+    assign shift_here = pop && k < DEPTH - 1;
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_here || shift_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_here) begin
+        cfg_q <= port_opcode == OPCODE_CFG;
+        cfg_ok_q <= port_cfg_ok;
+        load_q <= port_opcode == OPCODE_LOAD;
+        store_q <= port_opcode == OPCODE_STORE;
+        zero_q <= port_opcode == OPCODE_ZERO;
+        mma_q <= port_opcode == OPCODE_MMA;
+        data_q <= port_data;
+      end else begin
+        cfg_q <= entry_cfg[ABOVE];
+        cfg_ok_q <= entry_cfg_ok[ABOVE];
+        load_q <= entry_load[ABOVE];
+        store_q <= entry_store[ABOVE];
+        zero_q <= entry_zero[ABOVE];
+        mma_q <= entry_mma[ABOVE];
+        data_q <= entry_data[ABOVE];
       end
     end
+
+    assign entry_cfg[k] = cfg_q;
+    assign entry_cfg_ok[k] = cfg_ok_q;
+    assign entry_load[k] = load_q;
+    assign entry_store[k] = store_q;
+    assign entry_zero[k] = zero_q;
+    assign entry_mma[k] = mma_q;
+    assign entry_data[k] = data_q;
   end
 
   // An accepted op spends one cycle in the port register before it needs a
@@ -176,16 +217,25 @@ module trf_op_queue (
 
   logic [4:0] shape_rows  [8];
   logic [6:0] shape_colsb [8];
+  logic       shape_clk;
   logic       apply_cfg;
 
   assign apply_cfg = pop && head_cfg && head_cfg_ok;
 
-  always_ff @(posedge clk) begin
+  // The gate opens in reset too, so that the table takes its reset shapes.
+  trf_clock_gate u_shape_gate (
+    .clk         (clk),
+    .enable      (rst || apply_cfg),
+    .test_enable (scan_en),
+    .gated_clk   (shape_clk)
+  );
+
+  always_ff @(posedge shape_clk) begin
     for (int t = 0; t < 8; t++) begin
       if (rst) begin
         shape_rows[t] <= 5'd16;
         shape_colsb[t] <= 7'd64;
-      end else if (apply_cfg) begin
+      end else begin
         shape_rows[t] <= entry_data[0][32 + 12 * t +: 5];
         shape_colsb[t] <= entry_data[0][37 + 12 * t +: 7];
       end

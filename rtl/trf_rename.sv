@@ -2,6 +2,7 @@
 module trf_rename (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   input  logic        head_cfg,
@@ -173,6 +174,7 @@ module trf_rename (
   logic       a_mapped_q;
   logic [3:0] b_phys_q;
   logic       b_mapped_q;
+  logic       decision_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,19 +184,24 @@ module trf_rename (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!dispatch_q) begin
-      mma_ok_q <= mma_shape_ok;
-      c_move_q <= c_move;
-      c_alloc_q <= c_alloc;
-      alloc_phys_q <= alloc_phys;
-      t_phys_q <= t_phys;
-      t_mapped_q <= t_mapped;
-      a_phys_q <= a_phys;
-      a_mapped_q <= a_mapped;
-      b_phys_q <= b_phys;
-      b_mapped_q <= b_mapped;
-    end
+  trf_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (!dispatch_q),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    mma_ok_q <= mma_shape_ok;
+    c_move_q <= c_move;
+    c_alloc_q <= c_alloc;
+    alloc_phys_q <= alloc_phys;
+    t_phys_q <= t_phys;
+    t_mapped_q <= t_mapped;
+    a_phys_q <= a_phys;
+    a_mapped_q <= a_mapped;
+    b_phys_q <= b_phys;
+    b_mapped_q <= b_mapped;
   end
 
   // DISPATCH

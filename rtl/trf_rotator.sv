@@ -29,6 +29,7 @@ module trf_rotator #(
   logic [6:0]           merge_colsb;
   logic [TAG_WIDTH-1:0] merge_tag;
   logic [7:0]           merge_clk;
+  logic                 merge_meta_clk;
   logic                 merge_enable;
 
   assign merge_enable = |in_valid;
@@ -48,11 +49,16 @@ module trf_rotator #(
     merge_fine <= in_shift[2:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_enable) begin
-      merge_colsb <= in_colsb;
-      merge_tag <= in_tag;
-    end
+  trf_clock_gate u_merge_meta_gate (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_meta_clk)
+  );
+
+  always_ff @(posedge merge_meta_clk) begin
+    merge_colsb <= in_colsb;
+    merge_tag <= in_tag;
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_merge_slice
@@ -94,6 +100,7 @@ module trf_rotator #(
   logic [63:0]          mask_q;
   logic [TAG_WIDTH-1:0] coarse_tag;
   logic [7:0]           coarse_clk;
+  logic                 coarse_meta_clk;
   logic                 coarse_enable;
   logic [63:0]          mask_next;
 
@@ -115,11 +122,16 @@ module trf_rotator #(
     fine_rot <= merge_fine;
   end
 
-  always_ff @(posedge clk) begin
-    if (coarse_enable) begin
-      mask_q <= mask_next;
-      coarse_tag <= merge_tag;
-    end
+  trf_clock_gate u_coarse_meta_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coarse_meta_clk)
+  );
+
+  always_ff @(posedge coarse_meta_clk) begin
+    mask_q <= mask_next;
+    coarse_tag <= merge_tag;
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_coarse_slice

@@ -7,6 +7,7 @@ module trf_sequencer #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 mma_valid,
   output logic                 mma_ready,
@@ -341,22 +342,64 @@ module trf_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_last_row[tail] <= 4'(mma_rows - 5'd1);
-      entry_a_phys[tail] <= mma_a_phys;
-      entry_a_zero[tail] <= mma_a_zero;
-      entry_a_colsb[tail] <= mma_a_colsb;
-      entry_b_phys[tail] <= mma_b_phys;
-      entry_b_zero[tail] <= mma_b_zero;
-      entry_b_rows[tail] <= mma_b_rows;
-      entry_b_colsb[tail] <= mma_b_colsb;
-      entry_c_rd_phys[tail] <= mma_c_rd_phys;
-      entry_c_zero[tail] <= mma_c_zero;
-      entry_c_wr_phys[tail] <= mma_c_wr_phys;
-      entry_c_move[tail] <= mma_c_move;
-      entry_c_colsb[tail] <= mma_c_colsb;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic       push_here;
+    logic       entry_clk;
+    logic [3:0] last_row_q;
+    logic [3:0] a_phys_q;
+    logic       a_zero_q;
+    logic [6:0] a_colsb_q;
+    logic [3:0] b_phys_q;
+    logic       b_zero_q;
+    logic [4:0] b_rows_q;
+    logic [6:0] b_colsb_q;
+    logic [3:0] c_rd_phys_q;
+    logic       c_zero_q;
+    logic [3:0] c_wr_phys_q;
+    logic       c_move_q;
+    logic [6:0] c_colsb_q;
+
+    assign push_here = push && tail == 1'(e);
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      last_row_q <= 4'(mma_rows - 5'd1);
+      a_phys_q <= mma_a_phys;
+      a_zero_q <= mma_a_zero;
+      a_colsb_q <= mma_a_colsb;
+      b_phys_q <= mma_b_phys;
+      b_zero_q <= mma_b_zero;
+      b_rows_q <= mma_b_rows;
+      b_colsb_q <= mma_b_colsb;
+      c_rd_phys_q <= mma_c_rd_phys;
+      c_zero_q <= mma_c_zero;
+      c_wr_phys_q <= mma_c_wr_phys;
+      c_move_q <= mma_c_move;
+      c_colsb_q <= mma_c_colsb;
     end
+
+    assign entry_last_row[e] = last_row_q;
+    assign entry_a_phys[e] = a_phys_q;
+    assign entry_a_zero[e] = a_zero_q;
+    assign entry_a_colsb[e] = a_colsb_q;
+    assign entry_b_phys[e] = b_phys_q;
+    assign entry_b_zero[e] = b_zero_q;
+    assign entry_b_rows[e] = b_rows_q;
+    assign entry_b_colsb[e] = b_colsb_q;
+    assign entry_c_rd_phys[e] = c_rd_phys_q;
+    assign entry_c_zero[e] = c_zero_q;
+    assign entry_c_wr_phys[e] = c_wr_phys_q;
+    assign entry_c_move[e] = c_move_q;
+    assign entry_c_colsb[e] = c_colsb_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (b_try && b_hit != 2'b00) begin
       entry_b_buf[b_candidate] <= b_hit_buf;
     end else if (b_start) begin
@@ -490,6 +533,7 @@ module trf_sequencer #(
     logic [STEP_BITS-1:0] step_count;
     logic                 hold_last;
     c_token_t             hold_token;
+    logic                 hold_clk;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -501,11 +545,16 @@ module trf_sequencer #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (a_issue) begin
-        hold_token <= a_token;
-        hold_last <= a_last;
-      end
+    trf_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (a_issue),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_token <= a_token;
+      hold_last <= a_last;
     end
 
     always_comb begin
@@ -541,33 +590,77 @@ module trf_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (token_push) begin
-      delay_token[0] <= token_next;
-    end
+  // Each stage of the token lines has its own gate, opened by the valid of
+  // the stage before it.
+  logic [C_DELAY-1:0] delay_load;
+  c_token_t           delay_in [C_DELAY];
+  logic [4:1]         write_load;
+  write_token_t       write_in [1:4];
+  logic               pin_clk;
+
+  assign delay_load = {delay_valid[C_DELAY-2:0], token_push};
+  assign write_load = {write_valid[3:2], c_valid_s1, c_pin_valid};
+
+  always_comb begin
+    delay_in[0] = token_next;
     for (int j = 1; j < C_DELAY; j++) begin
-      if (delay_valid[j - 1]) begin
-        delay_token[j] <= delay_token[j - 1];
-      end
+      delay_in[j] = delay_token[j - 1];
     end
-    if (c_valid) begin
-      c_pin_token <= c_token;
+    write_in[1].row = c_pin_token.row;
+    write_in[1].phys = c_pin_token.wr_phys;
+    write_in[1].colsb = c_pin_token.colsb;
+    write_in[1].step = c_pin_token.step;
+    write_in[1].last = c_pin_token.last;
+    for (int j = 2; j < 5; j++) begin
+      write_in[j] = write_token[j - 1];
     end
-    if (c_pin_valid) begin
-      write_token[1].row <= c_pin_token.row;
-      write_token[1].phys <= c_pin_token.wr_phys;
-      write_token[1].colsb <= c_pin_token.colsb;
-      write_token[1].step <= c_pin_token.step;
-      write_token[1].last <= c_pin_token.last;
+  end
+
+  for (genvar j = 0; j < C_DELAY; j++) begin : g_delay_stage
+    logic     stage_clk;
+    c_token_t token_q;
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (delay_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      token_q <= delay_in[j];
     end
-    if (c_valid_s1) begin
-      write_token[2] <= write_token[1];
+
+    assign delay_token[j] = token_q;
+  end
+
+  trf_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (c_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    c_pin_token <= c_token;
+  end
+
+  for (genvar j = 1; j < 5; j++) begin : g_write_stage
+    logic         stage_clk;
+    write_token_t token_q;
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      token_q <= write_in[j];
     end
-    for (int j = 3; j < 5; j++) begin
-      if (write_valid[j - 1]) begin
-        write_token[j] <= write_token[j - 1];
-      end
-    end
+
+    assign write_token[j] = token_q;
   end
 
   // READ PINS
@@ -575,6 +668,7 @@ module trf_sequencer #(
   logic [1:0] rd_en_next;
   logic [6:0] rd_addr_next [2];
   logic [1:0] capture_pin;
+  logic [1:0] rd_addr_clk;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
@@ -607,14 +701,25 @@ module trf_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One gate for each group's eight slice copies, which hold 7 flops each.
+  for (genvar g = 0; g < 2; g++) begin : g_rd_addr_gate
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rd_en_next[g]),
+      .test_enable (scan_en),
+      .gated_clk   (rd_addr_clk[g])
+    );
+  end
+
+  always_ff @(posedge rd_addr_clk[0]) begin
     for (int k = 0; k < 8; k++) begin
-      if (rd_en_next[0]) begin
-        rd_addr_g0[k] <= rd_addr_next[0];
-      end
-      if (rd_en_next[1]) begin
-        rd_addr_g1[k] <= rd_addr_next[1];
-      end
+      rd_addr_g0[k] <= rd_addr_next[0];
+    end
+  end
+
+  always_ff @(posedge rd_addr_clk[1]) begin
+    for (int k = 0; k < 8; k++) begin
+      rd_addr_g1[k] <= rd_addr_next[1];
     end
   end
 
@@ -638,6 +743,10 @@ module trf_sequencer #(
   logic       b_buf_s1;
   logic [3:0] b_row_s0;
   logic [3:0] b_row_s1;
+  logic [2:0] a_stage_clk;
+  logic [2:0] b_stage_clk;
+  logic [2:0] a_stage_load;
+  logic [2:0] b_stage_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -657,40 +766,62 @@ module trf_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_issue) begin
-      a_group_s0 <= a_group;
-      a_bytes_s0 <= entry_a_zero[head] ? 7'd0 : entry_a_colsb[head];
-      a_buf_s0 <= entry_b_buf[head];
-    end
-    if (a_valid_s0) begin
-      a_group_s1 <= a_group_s0;
-      a_bytes_s1 <= a_bytes_s0;
-      a_buf_s1 <= a_buf_s0;
-    end
-    if (a_valid_s1) begin
-      a_group_s2 <= a_group_s1;
-      a_mask_s2 <= byte_mask(a_bytes_s1);
-      a_buf_s2 <= a_buf_s1;
-    end
-    if (b_issue) begin
-      b_group_s0 <= b_group;
-      b_bytes_s0 <= b_need_port ? entry_b_colsb[b_entry] : 7'd0;
-      b_buf_s0 <= b_buf;
-      b_row_s0 <= b_row;
-    end
-    if (b_valid_s0) begin
-      b_group_s1 <= b_group_s0;
-      b_bytes_s1 <= b_bytes_s0;
-      b_buf_s1 <= b_buf_s0;
-      b_row_s1 <= b_row_s0;
-    end
-    if (b_valid_s1) begin
-      b_group_s2 <= b_group_s1;
-      b_mask_s2 <= byte_mask(b_bytes_s1);
-      b_buf_s2 <= b_buf_s1;
-      b_row_s2 <= b_row_s1;
-    end
+  assign a_stage_load = {a_valid_s1, a_valid_s0, a_issue};
+  assign b_stage_load = {b_valid_s1, b_valid_s0, b_issue};
+
+  for (genvar k = 0; k < 3; k++) begin : g_stage_gate
+    trf_clock_gate u_a_gate (
+      .clk         (clk),
+      .enable      (a_stage_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (a_stage_clk[k])
+    );
+
+    trf_clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      (b_stage_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (b_stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge a_stage_clk[0]) begin
+    a_group_s0 <= a_group;
+    a_bytes_s0 <= entry_a_zero[head] ? 7'd0 : entry_a_colsb[head];
+    a_buf_s0 <= entry_b_buf[head];
+  end
+
+  always_ff @(posedge a_stage_clk[1]) begin
+    a_group_s1 <= a_group_s0;
+    a_bytes_s1 <= a_bytes_s0;
+    a_buf_s1 <= a_buf_s0;
+  end
+
+  always_ff @(posedge a_stage_clk[2]) begin
+    a_group_s2 <= a_group_s1;
+    a_mask_s2 <= byte_mask(a_bytes_s1);
+    a_buf_s2 <= a_buf_s1;
+  end
+
+  always_ff @(posedge b_stage_clk[0]) begin
+    b_group_s0 <= b_group;
+    b_bytes_s0 <= b_need_port ? entry_b_colsb[b_entry] : 7'd0;
+    b_buf_s0 <= b_buf;
+    b_row_s0 <= b_row;
+  end
+
+  always_ff @(posedge b_stage_clk[1]) begin
+    b_group_s1 <= b_group_s0;
+    b_bytes_s1 <= b_bytes_s0;
+    b_buf_s1 <= b_buf_s0;
+    b_row_s1 <= b_row_s0;
+  end
+
+  always_ff @(posedge b_stage_clk[2]) begin
+    b_group_s2 <= b_group_s1;
+    b_mask_s2 <= byte_mask(b_bytes_s1);
+    b_buf_s2 <= b_buf_s1;
+    b_row_s2 <= b_row_s1;
   end
 
   // LANE AND WRITE-BACK CONTROL
@@ -708,17 +839,33 @@ module trf_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_pin_valid) begin
-      c_group_s1 <= c_pin_token.rd_phys[3];
-      c_mask_s1 <= c_pin_token.zero ? 64'd0 : byte_mask(c_pin_token.colsb);
-      c_step_s1 <= c_pin_token.step;
-    end
-    if (write_valid[4]) begin
-      wb_addr <= {write_token[4].phys[2:0], write_token[4].row};
-      wb_mask <= byte_mask(write_token[4].colsb) & step_mask(write_token[4].step);
-      wb_last <= write_token[4].last;
-    end
+  logic lane_clk;
+  logic wb_clk;
+
+  trf_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (c_pin_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  trf_clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (write_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    c_group_s1 <= c_pin_token.rd_phys[3];
+    c_mask_s1 <= c_pin_token.zero ? 64'd0 : byte_mask(c_pin_token.colsb);
+    c_step_s1 <= c_pin_token.step;
+  end
+
+  always_ff @(posedge wb_clk) begin
+    wb_addr <= {write_token[4].phys[2:0], write_token[4].row};
+    wb_mask <= byte_mask(write_token[4].colsb) & step_mask(write_token[4].step);
+    wb_last <= write_token[4].last;
   end
 
   assign a_read_pin = a_valid_s0;
@@ -736,11 +883,18 @@ module trf_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_last) begin
-      release_a_phys <= entry_a_phys[head];
-      release_b_phys <= entry_b_phys[head];
-    end
+  logic release_clk;
+
+  trf_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (a_last),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    release_a_phys <= entry_a_phys[head];
+    release_b_phys <= entry_b_phys[head];
   end
 
   // The old tile of a moved accumulator is released after its last C read,

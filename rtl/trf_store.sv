@@ -62,6 +62,9 @@ module trf_store #(
   logic        wait_load;
   logic        st_valid_q;
   logic [PTR:0] buffer_count;
+  logic        rd_clk;
+  logic        rd_step_clk;
+  logic        reading_clk;
 
   assign st_accept = st_valid && st_ready;
   assign st_busy = rd_active || buffer_count != '0 || st_valid_q;
@@ -94,18 +97,35 @@ module trf_store #(
   assign rd_high = rd_high_q + {{30{rd_high_step[1]}}, rd_high_step};
   assign rd_low_sum = {1'b0, rd_low} + {1'b0, rd_stride};
 
-  always_ff @(posedge clk) begin
+  trf_clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (st_accept),
+    .test_enable (scan_en),
+    .gated_clk   (rd_clk)
+  );
+
+  trf_clock_gate u_rd_step_gate (
+    .clk         (clk),
+    .enable      (st_accept || issue),
+    .test_enable (scan_en),
+    .gated_clk   (rd_step_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_phys <= st_phys;
+    rd_zero <= st_zero;
+    rd_stride <= st_stride;
+    rd_colsb <= st_colsb;
+  end
+
+  always_ff @(posedge rd_step_clk) begin
     if (st_accept) begin
-      rd_phys <= st_phys;
-      rd_zero <= st_zero;
       rd_low <= st_base[31:0];
       rd_high_q <= st_base[63:32];
       rd_high_step <= 2'd0;
-      rd_stride <= st_stride;
       rd_row <= 4'd0;
       rd_rows_left <= st_rows;
-      rd_colsb <= st_colsb;
-    end else if (issue) begin
+    end else begin
       rd_low <= rd_low_sum[31:0];
       rd_high_q <= rd_high;
       rd_high_step <= {1'b0, rd_low_sum[32]} - {1'b0, rd_stride[31]};
@@ -114,12 +134,20 @@ module trf_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens in reset too, so that the reset clears the bits.
+  trf_clock_gate u_reading_gate (
+    .clk         (clk),
+    .enable      (rst || st_accept || issue_last),
+    .test_enable (scan_en),
+    .gated_clk   (reading_clk)
+  );
+
+  always_ff @(posedge reading_clk) begin
     if (rst) begin
       st_reading <= 16'd0;
     end else if (st_accept) begin
       st_reading <= st_zero ? 16'd0 : 16'd1 << st_phys;
-    end else if (issue_last) begin
+    end else begin
       st_reading <= 16'd0;
     end
   end
