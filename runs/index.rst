@@ -56,3 +56,4 @@ Records
 - ``012-inset-core-signoff.rst``: the core inset, the outline check, the shift margin lost and why
 - ``013-release-1.1-signoff.rst``: the full sign-off and record of release 1.1
 - ``015-power-baseline.rst``: power, clock gating coverage and Vt mix of release 1.1, by unit
+- ``016-clock-gating-layout.rst``: the gated RTL's layout and power, and gate copies tried and not kept
