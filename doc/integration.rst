@@ -296,7 +296,7 @@ Open items
 
 The block is not signed off. Release 1.0 (commit 3d5b914) ended its release
 run in SIGNOFF FAIL on these two items only (run 011), and release 1.1 in
-RELEASE11 (run 014). Each row below stands
+SIGNOFF FAIL on the same two (run 014). Each row below stands
 for one row of ``signoff/pending`` under the same key, and the table follows that list. Both
 are ``tool:`` rows: the fault lies in the kit's SRAM abstract or in the
 sign-off command, and an own check stands in. The figures are from run 013.

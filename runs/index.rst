@@ -26,6 +26,7 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 011 release run, clean clone      833c58c     +8.9     0        +10.0     0         0       11,619
 012 inset core, clean clone       ddb44d3     +16.5    0        +10.5     0         0       11,585
 013 full sign-off, clean clone    4e67d49     +14.8    0        +10.5     0         0       11,572
+014 release run, clean clone      3000880     +14.8    0        +10.5     0         0       11,572
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -55,5 +56,6 @@ Records
 - ``011-release.rst``: the release run
 - ``012-inset-core-signoff.rst``: the core inset, the outline check, the shift margin lost and why
 - ``013-release-1.1-signoff.rst``: the full sign-off and record of release 1.1
+- ``014-release-1.1.rst``: the release run of release 1.1
 - ``015-power-baseline.rst``: power, clock gating coverage and Vt mix of release 1.1, by unit
 - ``016-clock-gating-layout.rst``: the gated RTL's layout and power, and gate copies tried and not kept
