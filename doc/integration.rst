@@ -8,8 +8,8 @@ is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
 RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
-The figures below are those of release 1.1. They come from the layout of
-commit 4e67d49, which the full sign-off of run 013 measured. Each names the run or the report it is read
+The figures below are those of release 1.2. They come from the layout of
+commit a021cf7, which the full sign-off of run 017 measured. Each names the run or the report it is read
 from.
 
 Views
@@ -49,28 +49,29 @@ than the neighbours' port registers by the block's mean insertion delay, so
 that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
-``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.4 ps of slew at SS,
-13.7 ps at FF), without derates, in ps. They come from the layout of run 013.
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.2 ps of slew at SS,
+13.6 ps at FF), without derates, in ps. They come from the layout of run 017.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,177 registers      early    263.8    283.4    301.0    37.2
-SS      17,177 registers      late     277.7    297.0    315.0    37.3
-SS      32 SRAM clock pins    early    205.4    237.9    261.2    55.8
-SS      32 SRAM clock pins    late     208.8    245.3    269.5    60.7
-FF      17,177 registers      early    151.6    168.2    180.2    28.6
-FF      17,177 registers      late     158.7    174.9    187.2    28.6
-FF      32 SRAM clock pins    early    119.4    142.6    157.8    38.4
-FF      32 SRAM clock pins    late     121.3    146.7    162.9    41.6
+SS      17,139 registers      early    292.3    309.9    354.8    62.5
+SS      17,139 registers      late     302.5    323.3    368.0    65.5
+SS      32 SRAM clock pins    early    225.3    267.9    296.4    71.1
+SS      32 SRAM clock pins    late     229.7    274.8    304.6    75.0
+FF      17,139 registers      early    168.6    183.8    216.9    48.3
+FF      17,139 registers      late     173.8    190.2    223.8    50.0
+FF      32 SRAM clock pins    early    135.1    162.2    188.6    53.5
+FF      32 SRAM clock pins    late     137.6    166.1    193.6    56.0
 ======= ===================== ======== ======== ======== ======== ========
 
 Early and late differ by 2 to 5% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,900 port registers on their own. Their
-mean is within 1 ps of the mean of all registers, and sign-off found every
-port register within 15.1 ps of it in the functional mode and every register
-within 19.6 ps in shift (run 013). Sign-off allows 5% of the mode's period
+the block's 5% derates, and the 2,897 port registers on their own. Their
+mean is within 2 ps of the mean of all registers, and sign-off found every
+port register within 16.8 ps of it in the functional mode and every register
+within 45.5 ps in shift (run 017). The gated branches spread the registers
+wider than in release 1.1 (62.5 ps at SS against 37.2). Sign-off allows 5% of the mode's period
 (35.7 ps and 250 ps), and the project aims at 30 ps.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
@@ -186,7 +187,7 @@ maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
 that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
 functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +1,051 ps at SS (run 013). ``scan_en`` must therefore change
+slack in shift is +1,331 ps at SS (run 017). ``scan_en`` must therefore change
 only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
 
@@ -221,10 +222,11 @@ the chip's own budget, because the drops add.
 ==================================== ================ ==========
 Figure                               Value            Source
 ==================================== ================ ==========
-Power on the workload                187.8 mW         run 013
-of which the 16 SRAMs                147.2 mW         run 013
-Static drop, VDD                     2.62% (18.3 mV)  run 013
-Static drop, VSS                     2.00% (14.0 mV)  run 013
+Power on the workload                183.6 mW         run 017
+of which the 16 SRAMs                147.2 mW         run 017
+Power on the stores run              158.8 mW         record 017
+Static drop, VDD                     2.52% (17.6 mV)  run 017
+Static drop, VSS                     1.92% (13.4 mV)  run 017
 ==================================== ================ ==========
 
 The SRAM figures rest on the placeholder model. The analysis gives each SRAM
@@ -245,14 +247,14 @@ row of sites (0.27 um) empty at the north and south edges, so the core runs
 from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The scan
 netlist and the SRAMs fill 62.6% of the core when it is planned, and the
 routed cells (standard cells without taps and fill, and the SRAMs) fill
-69.8% (run 013) of it. The core's edge rails, VSS on the south core edge and VDD on
+69.0% (run 017) of it. The core's edge rails, VSS on the south core edge and VDD on
 the north one, and the via stacks on them lie at least 243 nm inside the
 outline.
 
 No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
 pins and labels end at or inside the die on all four edges. ``make
 outline-check`` reads every layer of the flattened GDS against the DEF's
-die and found none in run 013. An abutting block needs no clearance from
+die and found none in runs 013 and 017. An abutting block needs no clearance from
 this block beyond what the LEF shows. The M8 and M9 straps and supply pins
 run from y 0.261 to 76.149 um and reach the east and west edges.
 
@@ -296,10 +298,12 @@ Open items
 
 The block is not signed off. Release 1.0 (commit 3d5b914) ended its release
 run in SIGNOFF FAIL on these two items only (run 011), and release 1.1 in
-SIGNOFF FAIL on the same two (run 014). Each row below stands
+SIGNOFF FAIL on the same two (run 014). In release 1.2 sign-off's RTL check
+passes, so only the first row below remains (run 017). Each row below stands
 for one row of ``signoff/pending`` under the same key, and the table follows that list. Both
 are ``tool:`` rows: the fault lies in the kit's SRAM abstract or in the
-sign-off command, and an own check stands in. The figures are from run 013.
+sign-off command, and an own check stands in. The figures are from runs 013
+and 017.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
@@ -312,6 +316,6 @@ Item                             Figure                                         
                                  597 register copies are in the netlist
 ================================ ============================================== ==============================================
 
-Apart from these, the kit's DRC deck reported 56,749 markers in 12 rules that
-stock blocks of the kit also break (run 013), on the 50 of 248 windows that it
+Apart from these, the kit's DRC deck reported 57,601 markers in 12 rules that
+stock blocks of the kit also break (run 017), on the 50 of 248 windows that it
 samples. A chip's DRC will show them in every block of this kit.
