@@ -72,12 +72,14 @@ select::
     u_sequencer.a_group_s1$_DFF_P_                 9     1      158.0
 
 The cloning step gives each copy at most 31 sinks within 150 um, counted
-at global placement. In the gated RTL these registers lost their hold
-muxes, and the timing repairs after the clock tree then copied some of the
-gates that they drive and lengthened one net, so the counts grew after the
-step that bounds them. Release 1.1 met both bars (29 loads, 115.9 um). The
-fix, repairs without gate copying and a tighter span at the cloning step,
-was not closed in this release.
+at global placement, and ``c_group_s1``'s copy 3 had 31 there (30 and its
+own scan input). In the final database it drives 40: nine of them are
+``remapN`` cells that the timing repairs' remapping move made later, which
+rebuilds a gate as several, each reading the register. A scratch build
+that turned off the repairs' gate copying and tightened the cloning span
+to 120 um gave the same netlist, so neither is the cause. Release 1.1 met
+both bars (29 loads, 115.9 um). The fix, repairs without the remapping move
+(``-skip_remap``) or a recount after them, was not closed in this release.
 
 Power against release 1.1
 -------------------------
