@@ -78,8 +78,12 @@ own scan input). In the final database it drives 40: nine of them are
 rebuilds a gate as several, each reading the register. A scratch build
 that turned off the repairs' gate copying and tightened the cloning span
 to 120 um gave the same netlist, so neither is the cause. Release 1.1 met
-both bars (29 loads, 115.9 um). The fix, repairs without the remapping move
-(``-skip_remap``) or a recount after them, was not closed in this release.
+both bars (29 loads, 115.9 um). A scratch build with the remapping move
+turned off in every repair (``-skip_remap``) stopped at global route with
+setup at -64.3 ps, beyond the flow's -35 ps bar, so the move cannot simply
+go. A recount and a further copy after the repairs, or remapping kept off
+these nets only, remain to be tried; the miss is not closed in this
+release.
 
 Power against release 1.1
 -------------------------
