@@ -297,13 +297,15 @@ Open items
 ----------
 
 The block is not signed off. Release 1.0 (commit 3d5b914) ended its release
-run in SIGNOFF FAIL on these two items only (run 011), and release 1.1 in
-SIGNOFF FAIL on the same two (run 014). In release 1.2 sign-off's RTL check
-passes, so only the first row below remains (run 017). Each row below stands
-for one row of ``signoff/pending`` under the same key, and the table follows that list. Both
-are ``tool:`` rows: the fault lies in the kit's SRAM abstract or in the
-sign-off command, and an own check stands in. The figures are from runs 013
-and 017.
+run in SIGNOFF FAIL on two ``tool:`` rows (run 011), and release 1.1 on the
+same two (run 014). In release 1.2 sign-off's RTL check passes (run 017),
+so its row is gone, and the release run failed on the one row below alone
+(run 018). The row stands in ``signoff/pending`` under the same key. The
+fault lies in the kit's SRAM abstract, and an own check stands in. The
+project row of the surviving mutant is a bench gap, not a fault of the
+block, and is left out here. The control register fanout, which the
+project's own check finds 40 loads and 158 um against 32 and 150 in release
+1.2, is in the README.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
@@ -311,11 +313,8 @@ Item                             Figure                                         
 ``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract, each   Expect them in the chip's DRC wherever the
                                  between a signal pin and a supply stripe,      kit's ``fakeregfile_128x64`` abstract is
                                  24 nm against 40 nm                            used. Only a corrected abstract clears them
-``trf:rtl``                      6,438 register next states and 4 outputs that  Nothing. ``make equiv`` proves the delivered
-                                 the RTL check cannot pair once the layout's    netlist equal to the RTL
-                                 597 register copies are in the netlist
 ================================ ============================================== ==============================================
 
-Apart from these, the kit's DRC deck reported 57,601 markers in 12 rules that
+Apart from this, the kit's DRC deck reported 57,601 markers in 12 rules that
 stock blocks of the kit also break (run 017), on the 50 of 248 windows that it
 samples. A chip's DRC will show them in every block of this kit.

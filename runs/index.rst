@@ -29,6 +29,7 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 014 release run, clean clone      3000880     +14.8    0        +10.5     0         0       11,572
 016 gated RTL (--only)            ab3b48a+    +14.2    0        +10.1     0         n/a     11,404
 017 full sign-off, clean clone    a021cf7     +14.2    0        +10.1     0         0       11,404
+018 release run, clean clone      306f4fb     +14.2    0        +10.1     0         0       11,404
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -62,3 +63,4 @@ Records
 - ``015-power-baseline.rst``: power, clock gating coverage and Vt mix of release 1.1, by unit
 - ``016-clock-gating-layout.rst``: the gated RTL's layout and power, and gate copies tried and not kept
 - ``017-release-1.2-signoff.rst``: the full sign-off and record of release 1.2, power against 1.1
+- ``018-release-1.2.rst``: the release run of release 1.2
