@@ -372,11 +372,20 @@ spans the slices has at most one gate for each 64 flops of one slice. A
 or the eight slice copies of a read address share one gate. ``scan_en`` drives
 the test enable of every gate, so every flop is clocked in shift mode.
 
-The shape table and ``st_reading`` have a reset behind their gates, so their
-gates also open while the internal reset is active. The synthesized netlist
-has 295 gates, and 15,938 of its 16,584 flops are behind one. The remaining
-flops stay on ``clk``, because they load in every cycle or because their own
-enable covers fewer than about 8 flops, which does not pay for a gate.
+The shape table, ``st_reading`` and the write-back valids have a reset behind
+their gates, so their gates also open while the internal reset is active.
+The write-back valids (``u_sequencer.wb_valid``) select the write port of
+each group, and the layout copies them next to their mux columns, as it does
+the rotate amounts. Their gate opens when a write arrives, while one is valid
+and in reset, so they hold only where they would load the zeros they already
+have. The rotate amounts load with the line they belong to, on the gates of
+the merge and coarse registers. The copies share their originals' gated
+clocks, so the layout adds no flop on the free-running clock for them.
+
+The synthesized netlist has 296 gates, and 15,949 of its 16,584 flops are
+behind one. The remaining flops stay on ``clk``, because they load in every
+cycle or because their own enable covers fewer than about 8 flops, which
+does not pay for a gate.
 
 .. list-table:: Registers left on the ungated clock
    :header-rows: 1
@@ -395,16 +404,13 @@ enable covers fewer than about 8 flops, which does not pay for a gate.
    * - ``u_sequencer.row_wait``, ``u_rename.rd_count``, ``u_load.busy_count``
      - 124
      - Counters, written every cycle
-   * - ``u_load.u_rotator.coarse_rot``, ``merge_fine``, ``fine_rot``
-     - 9
-     - Rotate amounts, load every cycle and are cloned by the layout
    * - ``u_sequencer.rd_en_g0``, ``rd_en_g1``, ``u_group_*.sram_wen``,
        ``u_load.ld_done_phys``, ``u_store.st_done_phys``
      - 40
      - Load every cycle
    * - Reset pipeline, valids, flags and strobes (such as ``delay_valid`` and
        the lanes' ``valid_1`` to ``valid_3``)
-     - 127
+     - 125
      - One or two flops for each enable, most load every cycle
    * - ``u_rename.map_phys``, ``wr_count``, ``free``, ``mapped``, ``ld_wr``,
        ``role``, ``map_valid``

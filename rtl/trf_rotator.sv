@@ -42,13 +42,6 @@ module trf_rotator #(
     end
   end
 
-  // The rotate amounts are plain flops without enable so that the layout
-  // can clone them next to their mux columns.
-  always_ff @(posedge clk) begin
-    coarse_rot <= in_shift[5:3];
-    merge_fine <= in_shift[2:0];
-  end
-
   trf_clock_gate u_merge_meta_gate (
     .clk         (clk),
     .enable      (merge_enable),
@@ -56,7 +49,11 @@ module trf_rotator #(
     .gated_clk   (merge_meta_clk)
   );
 
+  // The rotate amounts load with the line they belong to. The layout clones
+  // them next to their mux columns, and the copies share this gated clock.
   always_ff @(posedge merge_meta_clk) begin
+    coarse_rot <= in_shift[5:3];
+    merge_fine <= in_shift[2:0];
     merge_colsb <= in_colsb;
     merge_tag <= in_tag;
   end
@@ -118,10 +115,6 @@ module trf_rotator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    fine_rot <= merge_fine;
-  end
-
   trf_clock_gate u_coarse_meta_gate (
     .clk         (clk),
     .enable      (coarse_enable),
@@ -130,6 +123,7 @@ module trf_rotator #(
   );
 
   always_ff @(posedge coarse_meta_clk) begin
+    fine_rot <= merge_fine;
     mask_q <= mask_next;
     coarse_tag <= merge_tag;
   end

@@ -830,7 +830,20 @@ module trf_sequencer #(
   // their row.
   assign sum_capture = c_pin_valid && c_pin_token.step == '0;
 
-  always_ff @(posedge clk) begin
+  // The write-back valids drive the write port muxes of both groups, and the
+  // layout clones them next to their mux columns. Their gate opens when a
+  // write arrives, while one is valid and in reset, so they hold only where
+  // they would load the zeros they already have.
+  logic wb_valid_clk;
+
+  trf_clock_gate u_wb_valid_gate (
+    .clk         (clk),
+    .enable      (rst || write_valid[4] || wb_valid != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (wb_valid_clk)
+  );
+
+  always_ff @(posedge wb_valid_clk) begin
     if (rst) begin
       wb_valid <= 2'b00;
     end else begin
