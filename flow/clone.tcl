@@ -103,31 +103,34 @@ proc leaf_name {name} {
   return [lindex [split [regsub -all {\[[^\]]*\]} $plain {}] ./] end]
 }
 
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set qn [[$inst findITerm QN] getNet]
-  if {$qn eq "NULL"} continue
-  lassign [fanout_tree $qn 0 $inst] sinks repeaters
-  set named 0
-  foreach pattern $clone_name_patterns {
-    if {[string match $pattern [leaf_name [$inst getName]]]} {
-      set named 1
+proc find_candidates {} {
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set qn [[$inst findITerm QN] getNet]
+    if {$qn eq "NULL"} continue
+    lassign [fanout_tree $qn 0 $inst] sinks repeaters
+    set named 0
+    foreach pattern $::clone_name_patterns {
+      if {[string match $pattern [leaf_name [$inst getName]]]} {
+        set named 1
+      }
+    }
+    foreach sink $sinks {
+      lassign $sink pin kind
+      if {$kind eq "iterm" && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "ENA" && \
+          [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        set named 1
+      }
+    }
+    if {!$named || $sinks eq {}} continue
+    set points [concat [list [centre $inst]] [lmap sink $sinks {sink_location $sink}]]
+    set reach [span $points]
+    if {[llength $sinks] > $::clone_max_fanout || $reach > $::clone_max_span} {
+      lappend candidates [list $inst $sinks $repeaters $reach]
     }
   }
-  foreach sink $sinks {
-    lassign $sink pin kind
-    if {$kind eq "iterm" && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "ENA" && \
-        [string match ICG* [[[$pin getInst] getMaster] getName]]} {
-      set named 1
-    }
-  }
-  if {!$named || $sinks eq {}} continue
-  set points [concat [list [centre $inst]] [lmap sink $sinks {sink_location $sink}]]
-  set reach [span $points]
-  if {[llength $sinks] > $clone_max_fanout || $reach > $clone_max_span} {
-    lappend candidates [list $inst $sinks $repeaters $reach]
-  }
+  return $candidates
 }
 
 # CLONING
@@ -138,8 +141,22 @@ foreach inst [$block getInsts] {
 set inverter_master [[ord::get_db] findMaster $clone_inverter]
 file mkdir [stage_dir clone]
 set report [open [stage_dir clone]/clone.rpt w]
-puts $report [format "%-48s %6s %9s %6s %9s %9s" register sinks span copies max_sinks max_span]
+puts $report [format "%-48s %4s %6s %9s %6s %9s %9s" register pass sinks span copies max_sinks max_span]
 set clone_count 0
+set register_count 0
+
+# PASSES
+# Cloning a register moves its loads apart, and the register that feeds it
+# then reaches all of its copies: a second pass finds it, and so on up a
+# pipeline of control registers.
+set pass 0
+while {[llength [set candidates [find_candidates]]] > 0} {
+incr pass
+if {$pass > $clone_max_passes} {
+  close $report
+  error "registers still over the limits after $clone_max_passes passes:\
+    [lmap candidate $candidates {[lindex $candidate 0] getName}]"
+}
 foreach candidate $candidates {
   lassign $candidate original sinks repeaters reach
   set name [$original getName]
@@ -200,10 +217,12 @@ foreach candidate $candidates {
       odb::dbNet_destroy $output_net
     }
   }
-  puts $report [format "%-48s %6d %9.1f %6d %9d %9.1f" $name [llength $sinks] $reach $copy_index \
+  puts $report [format "%-48s %4d %6d %9.1f %6d %9d %9.1f" $name $pass [llength $sinks] $reach $copy_index \
     $worst_sinks $worst_span]
+  incr register_count
 }
-puts $report "registers cloned: [llength $candidates], copies added: $clone_count"
+}
+puts $report "registers cloned: $register_count in $pass passes, copies added: $clone_count"
 close $report
 connect_supplies
 

@@ -149,9 +149,13 @@ dict for {pin_name tap} $sram_taps {
 # Port budgets count from the registers' mean clock arrival, so a port
 # register far from that mean takes its lead or lag out of the budget. A
 # clock gate whose port registers lie on average more than port_gate_limit
-# behind the mean at SS takes its clock from the net one buffer higher up
-# the tree, where that brings them at least 5 ps nearer the mean. One that
-# lies as far ahead gets a buffer in front of it. Up to four rounds.
+# from the mean at SS takes its clock from the net of the free-running tree
+# nearby whose arrival brings them nearest the mean, at least 5 ps nearer.
+# One that lies ahead and finds no such net gets a buffer in front of it.
+# Up to four rounds. Port
+# registers on the free-running clock are handled the same way through the
+# leaf buffer that clocks them (the store's buffer_ready and head_ptr lay
+# 42 ps behind the mean on one leaf in the first build of release 1.2.1).
 set clock_registers {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell_name [get_property [$pin instance] ref_name]
@@ -166,64 +170,154 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set port_gates {}
+set gate_inputs {}
 foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
   if {[get_property $pin is_port]} continue
-  set clock_iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  # A clock gate's enable is an endpoint too, but the gate is no register.
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
   if {$clock_iterm eq "NULL"} continue
   set net [$clock_iterm getNet]
+  set leaf NULL
+  set gate NULL
   while {$net ne "NULL" && [$net getBTerms] eq {}} {
     set driver [driver_iterm $net]
     if {$driver eq "NULL"} break
     if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend port_gates [[$driver getInst] getName] [get_pins [get_full_name [$pin instance]]/CLK]
+      set gate [$driver getInst]
+      dict set gate_inputs [$gate getName] CLK
       break
+    }
+    if {$leaf eq "NULL"} {
+      set leaf [$driver getInst]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+  if {$gate eq "NULL" && $leaf ne "NULL"} {
+    set gate $leaf
+    dict set gate_inputs [$gate getName] A
+  }
+  if {$gate ne "NULL"} {
+    dict lappend port_gates [$gate getName] [get_pins [get_full_name [$pin instance]]/CLK]
+  }
 }
 set delay_master [[ord::get_db] findMaster $sram_clock_buffer]
-set gate_moves 0
-for {set round 0} {$round < 4} {incr round} {
-  set centre [mean [lmap pin $clock_registers {clock_arrival $pin slow}]]
-  set moved 0
-  dict for {gate_name pins} $port_gates {
-    set offset [expr {[mean [lmap pin [lsort -unique $pins] {clock_arrival $pin slow}]] - $centre}]
-    set gate [$block findInst $gate_name]
-    set clock_iterm [$gate findITerm CLK]
-    set net [$clock_iterm getNet]
-    set driver [driver_iterm $net]
-    if {$offset > $port_gate_limit && $driver ne "NULL" && \
-        [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set parent [[[$driver getInst] findITerm A] getNet]
-      if {[$parent getBTerms] ne {}} continue
-      set stage [expr {[clock_arrival [sta::db_to_sta_pin $clock_iterm] slow] - \
-        [clock_arrival [sta::db_to_sta_pin [[$driver getInst] findITerm A]] slow]}]
-      if {abs($offset - $stage) > $offset - 5.0} continue
-      $clock_iterm disconnect
-      $clock_iterm connect $parent
-    } elseif {$offset < -$port_gate_limit} {
-      set buffer [odb::dbInst_create $block $delay_master ${gate_name}_clock_delay$round]
-      set output [odb::dbNet_create $block ${gate_name}_clock_delay$round]
-      $output setSigType CLOCK
-      $clock_iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $clock_iterm connect $output
-      $buffer setLocation {*}[$gate getLocation]
-      $buffer setPlacementStatus PLACED
-    } else {
-      continue
+
+# Nets of the free-running tree: each is driven by a buffer whose chain of
+# buffers reaches the clock port. Each entry holds the net, the names of the
+# buffers up to the port, its loads' mean clock arrival at SS and the box of
+# its pins.
+proc free_tree_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set chain [list [$inst getName]]
+    set up [[$inst findITerm A] getNet]
+    while {$up ne "NULL" && [$up getBTerms] eq {}} {
+      set driver [driver_iterm $up]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set up NULL
+        break
+      }
+      lappend chain [[$driver getInst] getName]
+      set up [[[$driver getInst] findITerm A] getNet]
     }
-    puts [format "port registers behind %s at %+.1f ps from the mean, round %d" $gate_name $offset $round]
-    incr moved
+    if {$up eq "NULL"} continue
+    set loads [lrange [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? [sta::db_to_sta_pin $iterm] : [continue]}
+    }] 0 3]
+    if {$loads eq {}} continue
+    lappend nets [list $net $chain [mean [lmap pin $loads {clock_arrival $pin slow}]] [$net getTermBBox]]
   }
-  if {$moved == 0} break
-  incr gate_moves $moved
-  connect_supplies
-  detailed_placement
-  estimate_parasitics -placement
+  return $nets
 }
-puts "moved $gate_moves clock gates of port registers"
+
+# The net of the free-running tree, within port_gate_reach of the gate or
+# leaf buffer, whose arrival brings its port registers nearest the mean, at
+# least 5 ps nearer than now; NULL if none does. A buffer never takes a net
+# below itself.
+proc tree_net_for {gate clock_iterm offset tree_nets} {
+  set now [clock_arrival [sta::db_to_sta_pin $clock_iterm] slow]
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {round($::port_gate_reach * $::dbu)}]
+  set best NULL
+  set best_offset [expr {abs($offset) - 5.0}]
+  foreach entry $tree_nets {
+    lassign $entry net chain arrival net_box
+    if {$net eq [$clock_iterm getNet] || [$gate getName] in $chain} continue
+    set dx [expr {max([$net_box xMin] - $x, $x - [$net_box xMax], 0)}]
+    set dy [expr {max([$net_box yMin] - $y, $y - [$net_box yMax], 0)}]
+    if {$dx + $dy > $reach} continue
+    set new_offset [expr {$offset + $arrival - $now}]
+    if {abs($new_offset) < $best_offset} {
+      set best $net
+      set best_offset [expr {abs($new_offset)}]
+    }
+  }
+  return $best
+}
+
+# Returns the number of gates and leaf buffers moved. The first call comes
+# right after the tree. The timing repairs then change the tree a little
+# (u_load.g_rsp_slice[2] went from within the limit to 24 ps behind the mean
+# in the first build of release 1.2.1), so a second call follows them.
+proc align_port_registers {call} {
+  set gate_moves 0
+  for {set round 0} {$round < 4} {incr round} {
+    set centre [mean [lmap pin $::clock_registers {clock_arrival $pin slow}]]
+    set tree_nets [free_tree_nets]
+    if {$tree_nets eq {}} {
+      error "no net of the free-running clock tree found"
+    }
+    set moved 0
+    dict for {gate_name pins} $::port_gates {
+      set offset [expr {[mean [lmap pin [lsort -unique $pins] {clock_arrival $pin slow}]] - $centre}]
+      set gate [$::block findInst $gate_name]
+      if {$gate eq "NULL"} {
+        error "the clock tree lost $gate_name, which clocks port registers"
+      }
+      set clock_iterm [$gate findITerm [dict get $::gate_inputs $gate_name]]
+      set net [$clock_iterm getNet]
+      set driver [driver_iterm $net]
+      set target NULL
+      if {abs($offset) > $::port_gate_limit} {
+        set target [tree_net_for $gate $clock_iterm $offset $tree_nets]
+      }
+      if {$target ne "NULL"} {
+        $clock_iterm disconnect
+        $clock_iterm connect $target
+      } elseif {$offset < -$::port_gate_limit} {
+        set buffer [odb::dbInst_create $::block $::delay_master ${gate_name}_clock_delay${call}_$round]
+        set output [odb::dbNet_create $::block ${gate_name}_clock_delay${call}_$round]
+        $output setSigType CLOCK
+        $clock_iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $clock_iterm connect $output
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+      } else {
+        continue
+      }
+      puts [format "port registers behind %s at %+.1f ps from the mean, call %d round %d" $gate_name $offset $call $round]
+      incr moved
+    }
+    if {$moved == 0} break
+    incr gate_moves $moved
+    connect_supplies
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "moved $gate_moves clock gates and leaf buffers of port registers, call $call"
+  return $gate_moves
+}
+align_port_registers 0
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists
@@ -234,6 +328,15 @@ read_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+estimate_parasitics -placement
+read_constraints
+if {[align_port_registers 1] > 0} {
+  estimate_parasitics -placement
+  read_constraints
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 read_constraints

@@ -86,10 +86,16 @@ set chain_end_reach 120.0
 
 # CLONING
 set clone_name_patterns {*_rot* *_group* *_valid* *_wen*}
-# One below the limit of 32, because stitching later adds the next flop's scan input to every clone.
-set clone_max_fanout 31
+# Under the limit of 32: stitching adds the next flop's scan input to every
+# clone, and the setup repairs' rebuilt logic added up to 9 loads to one copy
+# of u_sequencer.c_group_s1 between cloning and the route (run 017: 30 sinks
+# at cloning, 40 loads at sign-off). Halving at 26 gives that register copies
+# of about 15 sinks.
+set clone_max_fanout 26
 set clone_max_span 150.0
 set clone_target_span 60.0
+# A pipeline of control registers is cloned stage by stage, one pass each.
+set clone_max_passes 6
 set clone_inverter INVx2_ASAP7_75t_R
 
 # IR ESTIMATE
@@ -111,6 +117,7 @@ set clock_cluster_diameter 40
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
 set port_gate_limit 15          ;# ps between a gate's port registers and the mean
+set port_gate_reach 25.0        ;# um from a port registers' gate to a tree net it may take its clock from
 
 # TIMING REPAIR
 set hold_margin 10
