@@ -205,7 +205,7 @@ foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] [get_fanin -
 set delay_master [[ord::get_db] findMaster $sram_clock_buffer]
 
 # Nets of the free-running tree: each is driven by a buffer whose chain of
-# buffers reaches the clock port. Each entry holds the net, the names of the
+# buffers reaches the clock port, and none is held. Each entry holds the net, the names of the
 # buffers up to the port, its loads' mean clock arrival at SS and the box of
 # its pins.
 proc free_tree_nets {} {
@@ -214,7 +214,8 @@ proc free_tree_nets {} {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    # The SRAM clock nets are held (dont_touch) and keep their lead.
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
     set chain [list [$inst getName]]
     set up [[$inst findITerm A] getNet]
     while {$up ne "NULL" && [$up getBTerms] eq {}} {
