@@ -8,8 +8,8 @@ is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
 RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
-The figures below are those of release 1.2. They come from the layout of
-commit a021cf7, which the full sign-off of run 017 measured. Each names the run or the report it is read
+The figures below are those of release 1.2.1. They come from the layout of
+commit 2d7eeff, which the full sign-off of run 019 measured. Each names the run or the report it is read
 from.
 
 Views
@@ -38,8 +38,9 @@ LEF, so a simulation of the netlist needs the model delivered with the block.
 Clock
 -----
 
-``clk`` enters on M5 at the north edge, x 153.024 to 153.048 um, which is
-0.2 um east of the middle of the edge. The root buffer of the block's tree
+``clk`` enters on M5 at the north edge, x 152.832 to 152.856 um, at the
+middle of the edge. The notes of releases 1.1 and 1.2 gave release 1.0's
+x 153.024 to 153.048 um here by mistake; their LEF had the x above. The root buffer of the block's tree
 (a ``BUFx12_ASAP7_75t_L``) sits at the pin, so the pin has a single load. The
 block has no other clock and no generated clock. It runs at 1.4 GHz in
 functional mode and at 200 MHz in shift mode.
@@ -49,29 +50,30 @@ than the neighbours' port registers by the block's mean insertion delay, so
 that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
-``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.2 ps of slew at SS,
-13.6 ps at FF), without derates, in ps. They come from the layout of run 017.
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.3 ps of slew at SS,
+13.6 ps at FF), without derates, in ps. They come from the layout of run 019.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,139 registers      early    292.3    309.9    354.8    62.5
-SS      17,139 registers      late     302.5    323.3    368.0    65.5
-SS      32 SRAM clock pins    early    225.3    267.9    296.4    71.1
-SS      32 SRAM clock pins    late     229.7    274.8    304.6    75.0
-FF      17,139 registers      early    168.6    183.8    216.9    48.3
-FF      17,139 registers      late     173.8    190.2    223.8    50.0
-FF      32 SRAM clock pins    early    135.1    162.2    188.6    53.5
-FF      32 SRAM clock pins    late     137.6    166.1    193.6    56.0
+SS      17,150 registers      early    289.1    302.8    367.4    78.4
+SS      17,150 registers      late     298.4    317.4    379.2    80.8
+SS      32 SRAM clock pins    early    236.2    254.5    287.7    51.5
+SS      32 SRAM clock pins    late     241.8    261.7    297.5    55.7
+FF      17,150 registers      early    166.3    176.6    218.1    51.8
+FF      17,150 registers      late     170.0    183.4    223.6    53.6
+FF      32 SRAM clock pins    early    133.4    150.0    165.1    31.7
+FF      32 SRAM clock pins    late     136.0    153.9    170.2    34.2
 ======= ===================== ======== ======== ======== ======== ========
 
 Early and late differ by 2 to 5% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,897 port registers on their own. Their
-mean is within 2 ps of the mean of all registers, and sign-off found every
-port register within 16.8 ps of it in the functional mode and every register
-within 45.5 ps in shift (run 017). The gated branches spread the registers
-wider than in release 1.1 (62.5 ps at SS against 37.2). Sign-off allows 5% of the mode's period
+the block's 5% derates, and the 2,890 port registers on their own. Their
+mean is within 4 ps of the mean of all registers, and sign-off found every
+port register within 14.7 ps of it in the functional mode and every register
+within 63.3 ps in shift (run 019). The gated branches spread the registers
+wider than in release 1.1 (78.4 ps at SS against 62.5 in release 1.2 and
+37.2 in 1.1). Sign-off allows 5% of the mode's period
 (35.7 ps and 250 ps), and the project aims at 30 ps.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
@@ -173,13 +175,13 @@ neighbour's chain is the chip's to add.
 ====== ============ ==================
 Chains Flops each   ``scan_out[i]``
 ====== ============ ==================
-0-12   1,074        ``scan_in[i]`` as shifted in
-13-15  1,073        Inverted
+0-13   1,072        ``scan_in[i]`` as shifted in
+14-15  1,071        Inverted
 ====== ============ ==================
 
 The lengths come from the stitch report (``build/trf/stitch/chains.rpt``)
 and the polarities from the scan check's chain list
-(``build/trf/checks/scan/chains.txt``), 17,181 flops in all.
+(``build/trf/checks/scan/chains.txt``), 17,150 flops in all (run 019).
 
 ``scan_en`` high selects shift and also enables every clock gate. It is held
 low in functional mode, where sign-off does not time it. The flow gives it a
@@ -187,7 +189,7 @@ maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
 that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
 functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +1,331 ps at SS (run 017). ``scan_en`` must therefore change
+slack in shift is +1,173 ps at SS (run 019). ``scan_en`` must therefore change
 only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
 
@@ -222,11 +224,11 @@ the chip's own budget, because the drops add.
 ==================================== ================ ==========
 Figure                               Value            Source
 ==================================== ================ ==========
-Power on the workload                183.6 mW         run 017
-of which the 16 SRAMs                147.2 mW         run 017
-Power on the stores run              158.8 mW         record 017
-Static drop, VDD                     2.52% (17.6 mV)  run 017
-Static drop, VSS                     1.92% (13.4 mV)  run 017
+Power on the workload                182.4 mW         run 019
+of which the 16 SRAMs                147.2 mW         run 019
+Power on the stores run              156.8 mW         record 019
+Static drop, VDD                     2.52% (17.6 mV)  run 019
+Static drop, VSS                     2.01% (14.1 mV)  run 019
 ==================================== ================ ==========
 
 The SRAM figures rest on the placeholder model. The analysis gives each SRAM
@@ -247,14 +249,14 @@ row of sites (0.27 um) empty at the north and south edges, so the core runs
 from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The scan
 netlist and the SRAMs fill 62.6% of the core when it is planned, and the
 routed cells (standard cells without taps and fill, and the SRAMs) fill
-69.0% (run 017) of it. The core's edge rails, VSS on the south core edge and VDD on
+69.0% (run 019) of it. The core's edge rails, VSS on the south core edge and VDD on
 the north one, and the via stacks on them lie at least 243 nm inside the
 outline.
 
 No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
 pins and labels end at or inside the die on all four edges. ``make
 outline-check`` reads every layer of the flattened GDS against the DEF's
-die and found none in runs 013 and 017. An abutting block needs no clearance from
+die and found none in runs 013, 017 and 019. An abutting block needs no clearance from
 this block beyond what the LEF shows. The M8 and M9 straps and supply pins
 run from y 0.261 to 76.149 um and reach the east and west edges.
 
@@ -298,23 +300,25 @@ Open items
 
 The block is not signed off. Release 1.0 (commit 3d5b914) ended its release
 run in SIGNOFF FAIL on two ``tool:`` rows (run 011), and release 1.1 on the
-same two (run 014). In release 1.2 sign-off's RTL check passes (run 017),
-so its row is gone, and the release run failed on the one row below alone
-(run 018). The row stands in ``signoff/pending`` under the same key. The
-fault lies in the kit's SRAM abstract, and an own check stands in. The
-project row of the surviving mutant is a bench gap, not a fault of the
-block, and is left out here. The control register fanout, which the
-project's own check finds 40 loads and 158 um against 32 and 150 in release
-1.2, is in the README.
+same two (run 014). Release 1.2 passed sign-off's RTL check and failed on
+the M4.S.2 row alone (run 018). In release 1.2.1 the RTL check fails again,
+because it does not pair the layout's copies of registers that now load on
+a clock gate, and its row is back (record 019); the release run fails on
+both rows (record 020). Both stand in ``signoff/pending``, each with an own
+check in its place. The project row of the surviving mutant is a bench gap,
+not a fault of the block, and is left out here.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract, each   Expect them in the chip's DRC wherever the
-                                 between a signal pin and a supply stripe,      kit's ``fakeregfile_128x64`` abstract is
-                                 24 nm against 40 nm                            used. Only a corrected abstract clears them
+``trf:drc:rule/M4.S.2``          260 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
+                                 019), each between a signal pin and a supply   kit's ``fakeregfile_128x64`` abstract is
+                                 stripe, 24 nm against 40 nm                    used. Only a corrected abstract clears them
+``trf:rtl``                      450 register copies unpaired, 5,748 next       Use ``make equiv``'s proof of the final
+                                 states reported as differing; the ungated      netlist against the RTL (both jobs), or an
+                                 RTL passes 7 of 7 on the same flow             equivalence tool that pairs register copies
 ================================ ============================================== ==============================================
 
-Apart from this, the kit's DRC deck reported 57,601 markers in 12 rules that
-stock blocks of the kit also break (run 017), on the 50 of 248 windows that it
+Apart from this, the kit's DRC deck reported 57,230 markers in 12 rules that
+stock blocks of the kit also break (run 019), on the 50 of 248 windows that it
 samples. A chip's DRC will show them in every block of this kit.

@@ -64,3 +64,4 @@ Records
 - ``016-clock-gating-layout.rst``: the gated RTL's layout and power, and gate copies tried and not kept
 - ``017-release-1.2-signoff.rst``: the full sign-off and record of release 1.2, power against 1.1
 - ``018-release-1.2.rst``: the release run of release 1.2
+- ``019-release-1.2.1-signoff.rst``: gated copies, cloning passes and port register alignment; the full sign-off of release 1.2.1, power against 1.1 and 1.2
