@@ -195,7 +195,10 @@ The stores run (``+test=stores``, 7,355 ns of activity) was the workload of
 a ``signoff run --only power`` on this layout (a build of 2d7eeff whose
 final DEF is byte-identical to run 019's) with sign-off's other power
 settings; ``runs/reports/019-units_stores.rpt`` has its units. The logic
-leaks 26 uW at the power corner, so Vt was again left alone.
+leaks 26 uW at the power corner, so Vt was again left alone. The final
+netlist has no SLVT cell and 15.8% of its cell area in LVT, most of it in
+the clock tree and the lanes (``runs/reports/019-vt_final.rpt``; 1.1 had
+14.3%).
 
 The clock network draws 0.6 mW less on the workload than in release 1.2:
 the 504 copies of the rotate amounts and write-back valids see no clock on
