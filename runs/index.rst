@@ -65,3 +65,4 @@ Records
 - ``017-release-1.2-signoff.rst``: the full sign-off and record of release 1.2, power against 1.1
 - ``018-release-1.2.rst``: the release run of release 1.2
 - ``019-release-1.2.1-signoff.rst``: gated copies, cloning passes and port register alignment; the full sign-off of release 1.2.1, power against 1.1 and 1.2
+- ``020-release-1.2.1.rst``: the release run of release 1.2.1
