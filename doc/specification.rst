@@ -4,7 +4,7 @@ Palembang-TRF specification
 Palembang-TRF is the tile register file and tile load unit of one core's
 matrix extension. It sits between the core's data cache, on its north edge,
 and the matrix array, on its south edge, and takes decoded tile ops from the
-issue logic on its west edge. We harden it as one flat ASAP7 macro, ``trf``,
+issue logic on its west edge. It is hardened as one flat ASAP7 macro, ``trf``,
 timed at 1.4 GHz (0.714 ns) at the SS corner (0.63 V, 100 C).
 
 The ports, the op fields and the behaviour seen from outside are given in the
@@ -358,7 +358,7 @@ Clocking and clock gating
 
 The block has one clock, ``clk``, with its pin at the centre of the north
 edge. The SRAMs need 50 ps of hold on every input at every corner
-(*estimate*). We clock the SRAM pins about 50 ps ahead of the registers that
+(*estimate*). The SRAM pins are clocked about 50 ps ahead of the registers that
 drive them, which gives that hold margin and also gives the SRAM read stage 50
 ps more. Hold buffers are added only where the early clock is not enough.
 
@@ -503,7 +503,7 @@ for rails and halo.
 The store row buffer does not fit in the north band. The store path as
 written holds about 4,300 flops, which with the load unit puts about 3,460
 um2 in the north band, or 87%. Most of it is the row buffer, whose six rows
-of 512 bits are 3,072 flops, about 1,120 um2. We place the buffer's data
+of 512 bits are 3,072 flops, about 1,120 um2. The buffer's data is placed
 byte-sliced in the slice channels instead, next to the read data registers
 that fill it. Slice k holds bytes 8k to 8k+7 of every entry, 384 flops or
 about 140 um2 (*estimate*).
