@@ -91,6 +91,7 @@ include tests/views.mk
 include tests/drc.mk
 include tests/outline.mk
 include tests/power.mk
+include tests/spares.mk
 
 # SIMULATION
 # The test command of the README: every bench run at 16 lanes and the FP32 model check.
@@ -114,8 +115,9 @@ SIGNOFF_FLAGS =
 signoff: route views clock-report
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
-	$(MAKE) -k views-check drc-sram-check outline-check || status=1; \
-	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad outline-check-bad || status=1; \
+	$(MAKE) -k views-check drc-sram-check outline-check spare-report || status=1; \
+	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad outline-check-bad \
+	  spare-report-bad || status=1; \
 	exit $$status
 
 clean:

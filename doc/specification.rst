@@ -553,6 +553,58 @@ of which the SRAMs take 16 x 1.5 = 24 mW. That is far denser than a stock
 block, so M9 stacks reach the rails every 20 um or less. Static IR drop must
 stay within 3% on each rail, judged from the bumps at the workload's power.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fault found late can be mended in
+the metal masks alone. They come in clusters of 17 cells, each in one row
+stretch of 7.6 um.
+
+============== ======================== ===== ==========================
+Kind           Cell                     Count Inputs
+============== ======================== ===== ==========================
+Scan flop      ``SDFHx1_ASAP7_75t_R``   2     D, SE and SI on the low tie
+NAND2          ``NAND2x1_ASAP7_75t_R``  3     High tie
+NOR2           ``NOR2x1_ASAP7_75t_R``   2     Low tie
+AOI22          ``AOI22x1_ASAP7_75t_R``  1     High tie
+OAI22          ``OAI22x1_ASAP7_75t_R``  1     Low tie
+Inverter       ``INVx1_ASAP7_75t_R``    2     High tie
+Inverter       ``INVx3_ASAP7_75t_R``    1     High tie
+Buffer         ``BUFx2_ASAP7_75t_R``    1     Low tie
+Buffer         ``BUFx4_ASAP7_75t_R``    1     Low tie
+XOR2           ``XOR2x1_ASAP7_75t_R``   1     Low tie
+Tie low        ``TIELOx1_ASAP7_75t_R``  1     Drives the cluster's low tie
+Tie high       ``TIEHIx1_ASAP7_75t_R``  1     Drives the cluster's high tie
+============== ======================== ===== ==========================
+
+There are 77 clusters, 1,309 cells or about 2% of the placed cells. A base
+grid of 13 by 4 clusters (pitches of 23.5 by 19.0 um) covers the whole core,
+so no point lies more than 15.1 um from a grid point. Denser grids add 25
+clusters where the control registers sit: 3 by 3 at the west end (x 0 to 40
+um), beside the op queue and rename, 4 in the west half of the north band
+(x 40 to 120 um), beside the sequencer, and a row of 12 along the south edge
+(y up to 10 um), beside the lane controls and the sequencer's lane-valid
+copies. Each cluster takes the free row stretch nearest its grid point, within
+15 um of it, and keeps 5 um clear of every SRAM pin edge, whose pin access
+needs the room. Every control register (op queue, rename, sequencer and the
+lanes' valid pipeline, with their copies) must have at least one spare flop
+and four spare gates within 20 um, which ``make spare-report`` checks on the
+routed layout.
+
+The spares are inserted by a flow stage after scan insertion and before
+global placement, under the name ``spare_cNN_KIND_K`` (ties ``spare_cNN_tielo``
+and ``spare_cNN_tiehi``, tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``). They
+are placed fixed, and the gates, the ties and the tie nets are held, so no
+repair, copy, clock tree or ECO step sizes, moves, buffers or removes them.
+Every input is tied through the cluster's tie cells and every output is open.
+The spare flops clock on the free-running tree as ordinary sinks, so a flop
+taken by a change needs no clock wire. They cannot be held, because the tree
+builder refuses a held sink, but with tied inputs and an open output they are
+on no timing path that a repair could act on. Their SE and SI are tied low,
+so they are on no scan chain and are counted apart in the gating figures. A
+change that uses a spare flop and must keep it scanned rewires SE to
+``scan_en`` and splices SI and QN into a chain, also in metal.
+
 Long-span control registers
 ---------------------------
 

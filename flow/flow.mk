@@ -8,7 +8,7 @@ IMAGE_TOOL ?= openroad -no_init -no_splash -exit
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_BUILD = $(BUILD)
-FLOW_STAGES = floorplan pdn pins scan gplace clone stitch dplace cts grt drt finish eco
+FLOW_STAGES = floorplan pdn pins scan spares gplace clone stitch dplace cts grt drt finish eco
 FLOW_SETTINGS = flow/settings.tcl
 FINAL_DIR = $(FLOW_BUILD)/final
 
@@ -35,7 +35,9 @@ $(FLOW_BUILD)/pins/inputs.sha256: flow/pins.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(F
 	$(stamp)
 $(FLOW_BUILD)/scan/inputs.sha256: flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/pins/$(DESIGN).odb FORCE
 	$(stamp)
-$(FLOW_BUILD)/gplace/inputs.sha256: flow/gplace.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/scan/$(DESIGN).odb FORCE
+$(FLOW_BUILD)/spares/inputs.sha256: flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/scan/$(DESIGN).odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/gplace/inputs.sha256: flow/gplace.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/spares/$(DESIGN).odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/clone/inputs.sha256: flow/clone.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/gplace/$(DESIGN).odb FORCE
 	$(stamp)

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-open_stage scan
+open_stage spares
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

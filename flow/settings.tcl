@@ -84,6 +84,41 @@ set scan_swap_pattern DFFHQN*
 set chain_count 16
 set chain_end_reach 120.0
 
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes, placed and fixed before the
+# logic is placed. Every instance is named spare_cNN_KIND_K; the cluster's
+# tie nets are spare_cNN_lo and spare_cNN_hi. Each entry: kind, master, count,
+# tie net of its inputs.
+set spare_prefix spare_
+set spare_cluster {
+  sdfh  SDFHx1_ASAP7_75t_R  2 lo
+  nand2 NAND2x1_ASAP7_75t_R 3 hi
+  nor2  NOR2x1_ASAP7_75t_R  2 lo
+  aoi22 AOI22x1_ASAP7_75t_R 1 hi
+  oai22 OAI22x1_ASAP7_75t_R 1 lo
+  inv1  INVx1_ASAP7_75t_R   2 hi
+  inv3  INVx3_ASAP7_75t_R   1 hi
+  buf2  BUFx2_ASAP7_75t_R   1 lo
+  buf4  BUFx4_ASAP7_75t_R   1 lo
+  xor2  XOR2x1_ASAP7_75t_R  1 lo
+}
+set spare_sram_pin_clearance 5.0  ;# um kept clear beside an SRAM's pin edge
+set spare_tie_lo TIELOx1_ASAP7_75t_R
+set spare_tie_hi TIEHIx1_ASAP7_75t_R
+# A base grid of columns by rows over the whole core: with pitches of 23.5 by
+# 19 um no point of the core lies more than 15.1 um from a grid point.
+set spare_base_grid {13 4}
+# Denser grids where the control registers sat in release 1.2.1's layout
+# (its unit picture, run 019): the op queue and rename at the west end, the
+# sequencer in the north band's west half, and the lane controls and the
+# sequencer's lane-valid copies in the south band. Each entry: x0 y0 x1 y1 in
+# um, then columns and rows, spread evenly inside the box.
+set spare_dense_boxes {
+  {0.0 0.0 40.0 76.41 3 3}
+  {40.0 62.2 120.0 76.41 4 1}
+  {19.0 0.27 305.64 10.0 12 1}
+}
+
 # CLONING
 set clone_name_patterns {*_rot* *_group* *_valid* *_wen*}
 # Under the limit of 32: stitching adds the next flop's scan input to every

@@ -13,7 +13,8 @@ proc centre {inst} {
 # FLOPS BY HEIGHT
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  # Spare flops stay off the chains: their SE and SI are tied low.
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
     lappend flops [concat [list $inst] [centre $inst]]
   }
 }

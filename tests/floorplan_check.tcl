@@ -340,9 +340,10 @@ proc run_checks {} {
     }
     return $links
   }
+  # Spare flops stay off the chains by design.
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

@@ -33,6 +33,7 @@ try:
     counts = {}
     gates_used = set()
     copies = 0
+    spares = {"flops": 0, "gated": 0}
     for instance, cell in netlist.cells.items():
         kind = cell_kind(cell)
         if kind == "latch":
@@ -44,6 +45,11 @@ try:
             fail("flop %s has no clock" % instance)
         path = netlist.clock_path(clock, drivers)[0]
         gate = next((stage for stage in path if cell_kind(netlist.cells[stage]) == "gate"), None)
+        # Spare flops carry no function and are counted apart.
+        if instance.startswith("spare_"):
+            spares["flops"] += 1
+            spares["gated"] += gate is not None
+            continue
         unit = unit_of(instance) or "top level"
         for key in (("all", ""), ("unit", unit), ("bank", bank_of(instance))):
             entry = counts.setdefault(key, {"flops": 0, "gated": 0, "gates": set()})
@@ -75,6 +81,7 @@ print("netlist %s" % sys.argv[1])
 print("%d of %d flops (%s) are behind %d clock gates, and %d clock gates drive no flop"
       % (total["gated"], total["flops"], share(total["gated"], total["flops"]), len(gates_used), idle))
 print("%d of the flops are register copies (_clone), counted in the bank of their original" % copies)
+print("%d spare flops (spare_) are counted apart, %d of them behind a gate" % (spares["flops"], spares["gated"]))
 print()
 
 # BY UNIT

@@ -18,7 +18,7 @@ UNITS = {
 }
 UNIT_ORDER = ["lanes", "group 0", "group 1", "load", "rotator", "store", "op queue", "rename", "sequencer",
               "array port", "top level"]
-ROW_ORDER = UNIT_ORDER + ["SRAM macros", "clock tree", "port buffers", "physical", "other"]
+ROW_ORDER = UNIT_ORDER + ["SRAM macros", "clock tree", "port buffers", "spare cells", "physical", "other"]
 
 
 class InputError(Exception):
@@ -300,6 +300,8 @@ class Netlist:
                 rows[instance] = "clock tree"
             elif kind == "physical":
                 rows[instance] = "physical"
+            elif instance.startswith("spare_"):
+                rows[instance] = "spare cells"
             elif unit is not None:
                 rows[instance] = unit
             elif is_top_level(instance):

@@ -92,15 +92,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # UNSCANNED FLOPS
+# Spare flops stay off the chains, with SE and SI on their cluster's low tie.
 set unscanned {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && [$master getType] eq "CORE" && ![string match ICG* [$master getName]] && \
-      ![dict exists $chained [$inst getName]]} {
-    lappend unscanned [$inst getName]
+  if {![$master isSequential] || [$master getType] ne "CORE" || [string match ICG* [$master getName]] || \
+      [dict exists $chained [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    foreach pin {SE SI} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match spare_*_lo [$net getName]]} {
+        fail "spare flop [$inst getName] has $pin off its low tie"
+      }
+    }
+    incr spares
+    continue
   }
+  lappend unscanned [$inst getName]
 }
-puts "flops on chains: [dict size $chained], flops outside them: [llength $unscanned]"
+puts "flops on chains: [dict size $chained], spare flops: $spares, flops outside them: [llength $unscanned]"
 if {[llength $unscanned] > 0} {
   fail "[llength $unscanned] flops are on no chain, such as [lindex $unscanned 0]"
 }
