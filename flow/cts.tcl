@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
 
 # PORT BUFFER
 # The root buffer is the port's only load. It moves next to the clock pin,
@@ -47,103 +48,6 @@ $root_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax] - $root_wid
   [expr {[$port_box yMin] - 2 * $root_height}]
 detailed_placement
 estimate_parasitics -placement
-
-# SRAM CLOCK TAPS
-# Each SRAM clock pin gets its own buffer, fed from a net on the clock path
-# of one of the registers that drive the pin's inputs, above any clock gate.
-# The first pick counts the buffer as one leaf stage. Up to four rounds then
-# move a tap one net up where the pin leads the mean arrival of those
-# registers at SS by less than least_lead, and one net down where it leads
-# by more than most_lead.
-set sram_inputs {rclk {raddr_in* ren_in} wclk {waddr_in* wen_in wdata_in* wmask_in*}}
-set leaf_stage 35.0
-set least_lead [expr {$sram_clock_lead - 5.0}]
-set most_lead [expr {$sram_clock_lead + $leaf_stage}]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set sram_taps {}
-foreach iterm $sram_clock_pins {
-  set inst [$iterm getInst]
-  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-  set inputs [get_pins [lmap pattern [dict get $sram_inputs [[$iterm getMTerm] getName]] \
-    {string cat [$inst getName] / $pattern}]]
-  set registers [get_fanin -to $inputs -startpoints_only -flat]
-  if {$registers eq {}} {
-    error "no register drives the inputs of $pin_name"
-  }
-  set arrivals [lmap register $registers {clock_arrival $register slow}]
-  set mean_arrival [mean $arrivals]
-  set nearest [lindex [lsort -real -index 0 [lmap register $registers arrival $arrivals \
-    {list [expr {abs($arrival - $mean_arrival)}] $register}]] 0 1]
-
-  # Clock path of that register, from its leaf net up to the port buffer.
-  # Nets below a clock gate are dropped when the walk passes the gate.
-  set path {}
-  set net [[sta::sta_to_db_pin $nearest] getNet]
-  while {[$net getBTerms] eq {}} {
-    set driver [driver_iterm $net]
-    set driver_name [[[$driver getInst] getMaster] getName]
-    if {[string match ICG* $driver_name]} {
-      set path {}
-      set net [[[$driver getInst] findITerm CLK] getNet]
-    } elseif {[string match BUF* $driver_name]} {
-      lappend path [list $net [clock_arrival [sta::db_to_sta_pin $driver] slow]]
-      set net [[[$driver getInst] findITerm A] getNet]
-    } else {
-      error "clock net [$net getName] is driven by $driver_name"
-    }
-  }
-  if {$path eq {}} {
-    error "no ungated net of the tree leads to the registers of $pin_name"
-  }
-  set step 0
-  while {$step < [llength $path] - 1 && \
-      [lindex $path $step 1] + $leaf_stage > $mean_arrival - $sram_clock_lead} {
-    incr step
-  }
-
-  set name [regsub -all {[^A-Za-z0-9_]+} $pin_name _]
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  [$buffer findITerm A] connect [lindex $path $step 0]
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  dict set sram_taps $pin_name [list $registers $path $step $buffer]
-}
-connect_supplies
-detailed_placement
-estimate_parasitics -placement
-
-# TAP ROUNDS
-for {set round 0} {$round < 4} {incr round} {
-  set moved 0
-  dict for {pin_name tap} $sram_taps {
-    lassign $tap registers path step buffer
-    set lead [expr {[mean [lmap register $registers {clock_arrival $register slow}]] - \
-      [clock_arrival [get_pins $pin_name] slow]}]
-    if {$lead < $least_lead && $step < [llength $path] - 1} {
-      incr step
-    } elseif {$lead > $most_lead && $step > 0} {
-      incr step -1
-    } else {
-      continue
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $path $step 0]
-    dict set sram_taps $pin_name [list $registers $path $step $buffer]
-    incr moved
-  }
-  estimate_parasitics -placement
-  if {$moved == 0} break
-}
-dict for {pin_name tap} $sram_taps {
-  set buffer [lindex $tap 3]
-  set_dont_touch [$buffer getName]
-  set_dont_touch [[[$buffer findITerm Y] getNet] getName]
-}
 
 # PORT REGISTER GATES
 # Port budgets count from the registers' mean clock arrival, so a port
@@ -294,8 +198,10 @@ proc align_port_registers {call} {
         $clock_iterm disconnect
         $clock_iterm connect $target
       } elseif {$offset < -$::port_gate_limit} {
-        set buffer [odb::dbInst_create $::block $::delay_master ${gate_name}_clock_delay${call}_$round]
-        set output [odb::dbNet_create $::block ${gate_name}_clock_delay${call}_$round]
+        # The buffer and its net need names of their own, or the netlist's readers refuse it.
+        set label [regsub -all {[^A-Za-z0-9_]+} $gate_name _]_clock_delay${call}_$round
+        set buffer [odb::dbInst_create $::block $::delay_master $label]
+        set output [odb::dbNet_create $::block ${label}_out]
         $output setSigType CLOCK
         $clock_iterm disconnect
         [$buffer findITerm A] connect $net
@@ -318,6 +224,118 @@ proc align_port_registers {call} {
   puts "moved $gate_moves clock gates and leaf buffers of port registers, call $call"
   return $gate_moves
 }
+
+# SRAM CLOCK TAPS
+# Each SRAM clock pin gets its own buffer beside the pin, fed from a net of
+# the free-running tree near the pin, at most two taps to a net (an SRAM's
+# two clock pins lie side by side). The net is picked so that the pin leads
+# the mean arrival at SS of the registers that drive its inputs by
+# sram_clock_lead, with the buffer counted as one leaf stage at first and as
+# measured after. Nets within sram_tap_reach of the pin come first, and
+# nets within four times that where none comes within 10 ps. Up to four
+# rounds pick again where the lead lies outside least_lead to most_lead.
+# Taps on the clock path of those registers, as in release 1.2.1, hung up
+# to eight buffers and their wires on one net and put the registers behind
+# it up to 40 ps late (first build of release 1.3).
+set sram_inputs {rclk {raddr_in* ren_in} wclk {waddr_in* wen_in wdata_in* wmask_in*}}
+set leaf_stage 35.0
+set least_lead [expr {$sram_clock_lead - 5.0}]
+set most_lead [expr {$sram_clock_lead + $leaf_stage}]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set tree_nets [free_tree_nets]
+set sram_taps {}
+set taken {}
+
+proc tap_net {iterm wanted} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach scale {1 4} {
+    set reach [expr {round($scale * $::sram_tap_reach * $::dbu)}]
+    set best NULL
+    set best_gap 0.0
+    foreach entry $::tree_nets {
+      lassign $entry net chain arrival net_box
+      if {[dict exists $::taken [$net getName]] && [dict get $::taken [$net getName]] >= 2} continue
+      set dx [expr {max([$net_box xMin] - $x, $x - [$net_box xMax], 0)}]
+      set dy [expr {max([$net_box yMin] - $y, $y - [$net_box yMax], 0)}]
+      if {$dx + $dy > $reach} continue
+      set gap [expr {abs($arrival - $wanted)}]
+      if {$best eq "NULL" || $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    if {$best ne "NULL" && $best_gap <= 10.0} break
+  }
+  if {$best eq "NULL"} {
+    error "no free net of the clock tree near [[$iterm getInst] getName]"
+  }
+  dict incr ::taken [$best getName]
+  return $best
+}
+
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+  set inputs [get_pins [lmap pattern [dict get $sram_inputs [[$iterm getMTerm] getName]] \
+    {string cat [$inst getName] / $pattern}]]
+  set registers [get_fanin -to $inputs -startpoints_only -flat]
+  if {$registers eq {}} {
+    error "no register drives the inputs of $pin_name"
+  }
+  set mean_arrival [mean [lmap register $registers {clock_arrival $register slow}]]
+  set net [tap_net $iterm [expr {$mean_arrival - $sram_clock_lead - $leaf_stage}]]
+
+  set name [regsub -all {[^A-Za-z0-9_]+} $pin_name _]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set sram_taps $pin_name [list $registers $buffer]
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+
+# TAP ROUNDS
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  dict for {pin_name tap} $sram_taps {
+    lassign $tap registers buffer
+    set pin [get_pins $pin_name]
+    set mean_arrival [mean [lmap register $registers {clock_arrival $register slow}]]
+    set lead [expr {$mean_arrival - [clock_arrival $pin slow]}]
+    if {$lead >= $least_lead && $lead <= $most_lead} continue
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set stage [expr {[clock_arrival $pin slow] - [clock_arrival [sta::db_to_sta_pin $input] slow]}]
+    dict incr taken [$net getName] -1
+    set new_net [tap_net [sta::sta_to_db_pin $pin] [expr {$mean_arrival - $sram_clock_lead - $stage}]]
+    if {$new_net eq $net} continue
+    $input disconnect
+    $input connect $new_net
+    incr moved
+  }
+  estimate_parasitics -placement
+  if {$moved == 0} break
+}
+set leads {}
+dict for {pin_name tap} $sram_taps {
+  lassign $tap registers buffer
+  set_dont_touch [$buffer getName]
+  set_dont_touch [[[$buffer findITerm Y] getNet] getName]
+  lappend leads [expr {[mean [lmap register $registers {clock_arrival $register slow}]] - \
+    [clock_arrival [get_pins $pin_name] slow]}]
+}
+puts [format "SRAM clock pins lead their registers by %.1f to %.1f ps at SS" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
 align_port_registers 0
 
 # TIMING REPAIR

@@ -22,3 +22,18 @@ $(CLOCK_REPORT_DIR)/clock_%.rpt: flow/clock_report.tcl $(FLOW_SETTINGS) $(SDC_FU
 
 .PHONY: clock-report
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(corner).rpt)
+
+# CLOCK TRACE
+# Every register's clock path at SS on the final layout, by gate, leaf net and stage.
+CLOCK_TRACE = $(CLOCK_REPORT_DIR)/clock_trace.rpt
+$(CLOCK_TRACE): PNR_THREADS = $(CLOCK_REPORT_THREADS)
+$(CLOCK_TRACE): flow/clock_trace.tcl $(FLOW_SETTINGS) $(SDC_FUNC) constraints/$(DESIGN)_common.sdc \
+  $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef
+	@mkdir -p $(@D)
+	@rm -f $@
+	CLOCK_TRACE=$@ $(PNR) flow/clock_trace.tcl > $(@D)/clock_trace.log 2>&1 || \
+	  { tail -n 20 $(@D)/clock_trace.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+.PHONY: clock-trace
+clock-trace: $(CLOCK_TRACE)

@@ -143,14 +143,16 @@ set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
-set clock_cluster_size 24
+set clock_cluster_size 32           ;# registers a leaf buffer may drive; 32 gave 3 ps less spread than 24
 set clock_cluster_diameter 40
+set clock_buffer_distance 80    ;# um at most between cells of the tree, so long branches get repeaters
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
+set sram_tap_reach 30.0         ;# um from an SRAM clock pin to the tree nets that its buffer takes first
 set port_gate_limit 15          ;# ps between a gate's port registers and the mean
 set port_gate_reach 25.0        ;# um from a port registers' gate to a tree net it may take its clock from
 
