@@ -112,7 +112,7 @@ early: $(SYNTH_NETLIST)
 # even when sign-off fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS =
-signoff: route views clock-report
+signoff: route views clock-report clock-trace
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) -k views-check drc-sram-check outline-check spare-report || status=1; \
