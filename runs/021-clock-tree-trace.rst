@@ -89,17 +89,6 @@ Changes
   of the clock tree step the spread fell from 29.6 to 26.2 ps and the
   median from 301.3 to 299.0 ps, and the flow's estimate of the clock
   network's power from 7.67 to 7.62 mW.
-- Repeaters on long branches. The tree builder may now leave at most 80 um
-  between cells of the tree (``-distance_between_buffers``), so the long
-  branches of the write-back valid, read address and rotator meta gates
-  get repeaters instead of one long wire whose routed delay the estimate
-  missed. On the same placement, at the end of the clock tree step, the
-  spread went from 26.2 to 24.9 ps, the median from 299.0 to 313.5 ps and
-  the flow's estimate of the clock network's power from 7.62 to 7.37 mW.
-  Routed and extracted, the spread fell from 50.8 to 41.5 ps. A limit of
-  40 um added 46 ps of latency and 13% of clock power at the clock tree
-  step; 100 um gave 55.9 ps routed, and 120 um left router violations that
-  stopped the flow.
 - The port register alignment is kept as it was. It moved no gate in the
   builds with these changes.
 
@@ -126,3 +115,19 @@ Tried and not kept
   2.1 ps against 10 and 11).
 - The tree builder's copies of clock gates (``-clone_clock_gates``) made no
   copy on this design.
+- Repeaters on long branches: at most 80 um between cells of the tree
+  (``-distance_between_buffers 80``), so that the long branches of the
+  write-back valid, read address and rotator meta gates get repeaters in
+  place of one long wire whose routed delay the estimate missed. Routed and
+  extracted, the spread fell from 50.8 to 41.5 ps, but the mean arrival
+  rose from 304 to 326 ps, over release 1.2.1's 321 ps, and the
+  accumulate stage check failed: the round stage's worst path came out at
+  600.2 ps against the add stage's 703.2 ps (102.9 ps apart, limit 80).
+  The round stage carries the least logic of the five. In release 1.2.1 it
+  measured 691.4 ps, helped by a lane's round-stage gate that happened to
+  be clocked 37 ps after the normalize stage's, and in the builds of this
+  release it measured 600 to 655 ps, so that check has little margin on
+  this RTL. A limit of 40 um added 46 ps of latency and 13% of clock power
+  at the clock tree step, 100 um gave 55.9 ps routed, and 120 um left
+  router violations that stopped the flow. The option was committed with
+  the other changes (f687645) and taken out again.
