@@ -19,6 +19,7 @@ set units {
   "op queue and rename" 7 #3030ff {u_op_queue.* u_rename.*}
   "sequencer"           3 #ff00ff {u_sequencer.*}
   "array port"          6 #a020a0 {u_array_port.*}
+  "spare cells"         5 #00a000 {spare_*}
 }
 set other_colour #a0a0a4
 set sram_colour #c9f3a6
