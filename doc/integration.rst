@@ -8,9 +8,9 @@ is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
 RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
-The figures below are those of release 1.2.1. They come from the layout of
-commit 2d7eeff, which the full sign-off of run 019 measured. Each names the run or the report it is read
-from.
+The figures below are those of release 1.3. They come from the layout of
+commit ce5847a, which the full sign-off of run 022 measured. Each names the
+run or the report it is read from.
 
 Views
 -----
@@ -41,7 +41,7 @@ Clock
 ``clk`` enters on M5 at the north edge, x 152.832 to 152.856 um, at the
 middle of the edge. The notes of releases 1.1 and 1.2 gave release 1.0's
 x 153.024 to 153.048 um here by mistake; their LEF had the x above. The root buffer of the block's tree
-(a ``BUFx12_ASAP7_75t_L``) sits at the pin, so the pin has a single load. The
+(a ``BUFx16f_ASAP7_75t_L``) sits at the pin, so the pin has a single load. The
 block has no other clock and no generated clock. It runs at 1.4 GHz in
 functional mode and at 200 MHz in shift mode.
 
@@ -50,31 +50,32 @@ than the neighbours' port registers by the block's mean insertion delay, so
 that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
-``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (29.3 ps of slew at SS,
-13.6 ps at FF), without derates, in ps. They come from the layout of run 019.
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (33.1 ps of slew at SS,
+15.7 ps at FF), without derates, in ps. They come from the layout of run 022.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,150 registers      early    289.1    302.8    367.4    78.4
-SS      17,150 registers      late     298.4    317.4    379.2    80.8
-SS      32 SRAM clock pins    early    236.2    254.5    287.7    51.5
-SS      32 SRAM clock pins    late     241.8    261.7    297.5    55.7
-FF      17,150 registers      early    166.3    176.6    218.1    51.8
-FF      17,150 registers      late     170.0    183.4    223.6    53.6
-FF      32 SRAM clock pins    early    133.4    150.0    165.1    31.7
-FF      32 SRAM clock pins    late     136.0    153.9    170.2    34.2
+SS      17,306 registers      early    263.6    281.1    312.9    49.3
+SS      17,306 registers      late     277.7    300.8    330.1    52.4
+SS      32 SRAM clock pins    early    222.0    236.3    247.0    25.0
+SS      32 SRAM clock pins    late     234.3    247.9    259.5    25.2
+FF      17,306 registers      early    158.9    173.2    197.9    39.0
+FF      17,306 registers      late     166.1    183.8    207.3    41.2
+FF      32 SRAM clock pins    early    141.0    147.9    155.3    14.3
+FF      32 SRAM clock pins    late     147.8    155.1    161.7    13.9
 ======= ===================== ======== ======== ======== ======== ========
 
 Early and late differ by 2 to 5% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,890 port registers on their own. Their
-mean is within 4 ps of the mean of all registers, and sign-off found every
-port register within 14.7 ps of it in the functional mode and every register
-within 63.3 ps in shift (run 019). The gated branches spread the registers
-wider than in release 1.1 (78.4 ps at SS against 62.5 in release 1.2 and
-37.2 in 1.1). Sign-off allows 5% of the mode's period
-(35.7 ps and 250 ps), and the project aims at 30 ps.
+the block's 5% derates, and the 2,892 port registers on their own. Their
+mean is within 2 ps of the mean of all registers, and sign-off found every
+port register within 16.6 ps of it in the functional mode and every register
+within 30.6 ps in shift (run 022). Sign-off allows 5% of the mode's period
+(35.7 ps and 250 ps), and the project aims at 30 ps. The registers spread
+over 49.3 ps at SS (78.4 ps in release 1.2.1). The latest are those behind
+the few clock gates whose registers span 90 um or more, such as the
+write-back valid copies; record 021 traces the tree.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
 inputs, which is why their insertion delay is shorter. They need nothing
@@ -165,9 +166,9 @@ Scan
 ----
 
 The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
-``scan_en`` and all 32 scan pins on the west edge. Every flop of the block is
-on a chain, as an ``SDFHx1`` flop that has only an inverting output, so a
-chain inverts at every flop. Pairs of inverters sit on some chains, so
+``scan_en`` and all 32 scan pins on the west edge. Every flop of the block
+but the spare flops (section Spare cells) is on a chain, as an ``SDFHx1``
+flop that has only an inverting output, so a chain inverts at every flop. Pairs of inverters sit on some chains, so
 each chain's polarity counts flops and inverters together. The
 chains contain no lockup latches, so a lockup latch between this block and a
 neighbour's chain is the chip's to add.
@@ -175,13 +176,13 @@ neighbour's chain is the chip's to add.
 ====== ============ ==================
 Chains Flops each   ``scan_out[i]``
 ====== ============ ==================
-0-13   1,072        ``scan_in[i]`` as shifted in
-14-15  1,071        Inverted
+0-15   1,072        ``scan_in[i]`` as shifted in
 ====== ============ ==================
 
 The lengths come from the stitch report (``build/trf/stitch/chains.rpt``)
 and the polarities from the scan check's chain list
-(``build/trf/checks/scan/chains.txt``), 17,150 flops in all (run 019).
+(``build/trf/checks/scan/chains.txt``), 17,152 flops in all (run 022). The
+154 spare flops are on no chain.
 
 ``scan_en`` high selects shift and also enables every clock gate. It is held
 low in functional mode, where sign-off does not time it. The flow gives it a
@@ -189,9 +190,58 @@ maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
 that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
 functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +1,173 ps at SS (run 019). ``scan_en`` must therefore change
+slack in shift is +926 ps at SS (run 022). ``scan_en`` must therefore change
 only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
+
+Spare cells
+-----------
+
+The block carries 77 clusters of spare cells for a change made in the metal
+masks alone, 1,309 cells in all. Each cluster sits in one row, 7.6 um long,
+and holds the cells below. The clusters lie on a grid of 13 by 4 over the
+whole core and on denser grids at the west end (op queue and rename), in the
+west half of the north band (sequencer) and along the south edge (lane
+controls), and none lies within 5 um of an SRAM pin edge. Every control
+register has at least one spare flop and four spare gates within 20 um
+(``make spare-report``, section Spare cells of the specification).
+
+============= ======================= ===== =======================================================
+Instance      Cell                    Count Connections
+============= ======================= ===== =======================================================
+``sdfh_0-1``  ``SDFHx1_ASAP7_75t_R``  2     CLK on the free-running tree, D, SE and SI low, QN open
+``nand2_0-2`` ``NAND2x1_ASAP7_75t_R`` 3     Inputs high, output open
+``nor2_0-1``  ``NOR2x1_ASAP7_75t_R``  2     Inputs low, output open
+``aoi22_0``   ``AOI22x1_ASAP7_75t_R`` 1     Inputs high, output open
+``oai22_0``   ``OAI22x1_ASAP7_75t_R`` 1     Inputs low, output open
+``inv1_0-1``  ``INVx1_ASAP7_75t_R``   2     Input high, output open
+``inv3_0``    ``INVx3_ASAP7_75t_R``   1     Input high, output open
+``buf2_0``    ``BUFx2_ASAP7_75t_R``   1     Input low, output open
+``buf4_0``    ``BUFx4_ASAP7_75t_R``   1     Input low, output open
+``xor2_0``    ``XOR2x1_ASAP7_75t_R``  1     Inputs low, output open
+``tielo``     ``TIELOx1_ASAP7_75t_R`` 1     Drives the net ``spare_cNN_lo``
+``tiehi``     ``TIEHIx1_ASAP7_75t_R`` 1     Drives the net ``spare_cNN_hi``
+============= ======================= ===== =======================================================
+
+An instance's full name is ``spare_cNN_`` followed by the name in the table,
+with NN the cluster's number (``spare_c07_nand2_1``). The report
+``build/trf/spares/spare_report.rpt`` lists every cluster's place, and the
+insertion record ``build/trf/spares/spares.csv`` every cell's. The cells are
+placed fixed, and the flow never sizes, moves, buffers or removes them.
+
+A metal-only change uses them as follows:
+
+- A gate's input is lifted off its tie net and wired to the logic it needs,
+  and its output is wired to its loads. Inputs that the new function does
+  not use stay on the ties, low or high as the function needs.
+- A spare flop is already clocked by the free-running tree, so only D and QN
+  are rewired. Its SE and SI stay low, so it is on no chain. To scan it, the
+  change wires SE to ``scan_en`` and splices SI and QN into a chain, which
+  changes that chain's length and polarity.
+- A flop that must load on an enable takes a mux of spare gates at D, since
+  the spare flops are not behind a clock gate.
+- Only metal and vias change. The tie cells stay where they are, and a tie
+  net that loses all its loads may be left in place.
 
 Power
 -----
@@ -224,11 +274,11 @@ the chip's own budget, because the drops add.
 ==================================== ================ ==========
 Figure                               Value            Source
 ==================================== ================ ==========
-Power on the workload                182.4 mW         run 019
-of which the 16 SRAMs                147.2 mW         run 019
-Power on the stores run              156.8 mW         record 019
-Static drop, VDD                     2.52% (17.6 mV)  run 019
-Static drop, VSS                     2.01% (14.1 mV)  run 019
+Power on the workload                183.8 mW         run 022
+of which the 16 SRAMs                147.2 mW         run 022
+Power on the stores run              158.2 mW         record 022
+Static drop, VDD                     2.52% (17.6 mV)  run 022
+Static drop, VSS                     2.26% (15.8 mV)  run 022
 ==================================== ================ ==========
 
 The SRAM figures rest on the placeholder model. The analysis gives each SRAM
@@ -249,14 +299,14 @@ row of sites (0.27 um) empty at the north and south edges, so the core runs
 from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The scan
 netlist and the SRAMs fill 62.6% of the core when it is planned, and the
 routed cells (standard cells without taps and fill, and the SRAMs) fill
-69.0% (run 019) of it. The core's edge rails, VSS on the south core edge and VDD on
+70.6% (run 022) of it, the 1,309 spare cells with 0.68%. The core's edge rails, VSS on the south core edge and VDD on
 the north one, and the via stacks on them lie at least 243 nm inside the
 outline.
 
 No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
 pins and labels end at or inside the die on all four edges. ``make
 outline-check`` reads every layer of the flattened GDS against the DEF's
-die and found none in runs 013, 017 and 019. An abutting block needs no clearance from
+die and found none in runs 013, 017, 019 and 022. An abutting block needs no clearance from
 this block beyond what the LEF shows. The M8 and M9 straps and supply pins
 run from y 0.261 to 76.149 um and reach the east and west edges.
 
@@ -301,24 +351,24 @@ Open items
 The block is not signed off. Release 1.0 (commit 3d5b914) ended its release
 run in SIGNOFF FAIL on two ``tool:`` rows (run 011), and release 1.1 on the
 same two (run 014). Release 1.2 passed sign-off's RTL check and failed on
-the M4.S.2 row alone (run 018). In release 1.2.1 the RTL check fails again,
-because it does not pair the layout's copies of registers that now load on
-a clock gate, and its row is back (record 019); the release run fails on
-both rows (record 020). Both stand in ``signoff/pending``, each with an own
+the M4.S.2 row alone (run 018). Since release 1.2.1 the RTL check fails
+again, because it does not pair the layout's copies of registers that load
+on a clock gate, and its row is back (records 019 and 022); the release
+runs of 1.2.1 and 1.3 fail on both rows (records 020 and 023). Both stand in ``signoff/pending``, each with an own
 check in its place. The project row of the surviving mutant is a bench gap,
 not a fault of the block, and is left out here.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          260 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
-                                 019), each between a signal pin and a supply   kit's ``fakeregfile_128x64`` abstract is
+``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
+                                 022), each between a signal pin and a supply   kit's ``fakeregfile_128x64`` abstract is
                                  stripe, 24 nm against 40 nm                    used. Only a corrected abstract clears them
-``trf:rtl``                      450 register copies unpaired, 5,748 next       Use ``make equiv``'s proof of the final
+``trf:rtl``                      447 register copies unpaired, 5,720 next       Use ``make equiv``'s proof of the final
                                  states reported as differing; the ungated      netlist against the RTL (both jobs), or an
                                  RTL passes 7 of 7 on the same flow             equivalence tool that pairs register copies
 ================================ ============================================== ==============================================
 
-Apart from this, the kit's DRC deck reported 57,230 markers in 12 rules that
-stock blocks of the kit also break (run 019), on the 50 of 248 windows that it
+Apart from this, the kit's DRC deck reported 57,345 markers in 13 rules that
+stock blocks of the kit also break (run 022), on the 50 of 248 windows that it
 samples. A chip's DRC will show them in every block of this kit.

@@ -131,3 +131,36 @@ Tried and not kept
   at the clock tree step, 100 um gave 55.9 ps routed, and 120 um left
   router violations that stopped the flow. The option was committed with
   the other changes (f687645) and taken out again.
+
+Result
+------
+
+The full sign-off of release 1.3 (run 022, record 022) measured the tree
+built with the kept changes. Its trace is
+``runs/reports/022-clock-trace.rpt``.
+
+=================================== =============== ===============
+Figure                              1.2.1 (run 019) 1.3 (run 022)
+=================================== =============== ===============
+Register spread at SS, sign-off     78.7 ps         51.4 ps
+Register spread at SS, trace        79.6 ps         50.8 ps
+Registers between 1% and 99%        46.7 ps         26.7 ps
+Mean insertion delay at SS          321.0 ps        304.1 ps
+Port registers from the mean, func  14.7 ps         16.6 ps
+Clock network power, workload       8.11 mW         8.40 mW
+Least SRAM lead at SS, flow         45.5 ps         39.7 ps
+Tree cells                          2,446           1,608
+=================================== =============== ===============
+
+The aims of 40 ps of spread and of no more clock power than release 1.2.1
+are missed. The spread is limited by the gates whose registers span far:
+the write-back valid gate (128 copies over 141 um, its registers at 316.1
+to 334.6 ps), the read address gates (97 and 99 um, up to 333.5 ps) and the
+write-back gate (93 um, up to 320.4 ps), against a median of 302.7 ps.
+Their subtrees are long wires below one gate, and the routed wires come out
+slower than the tree builder's estimate. Copies of those gates placed at
+their registers would remove the cause; record 016 tried such copies and
+took them out because the equivalence check could not pair them. The clock
+network draws 0.29 mW more than in release 1.2.1, from the larger cells of
+the upper tree, although the tree has fewer cells. The insertion delay
+(17 ps less) and the port registers (under the 30 ps aimed at) are met.
