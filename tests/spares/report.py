@@ -476,17 +476,31 @@ def report(def_path, record_path, settings_path):
         lines.append("spare report: FAIL")
     else:
         lines.append("spare report: PASS")
-    return lines, not errors and not failing
+
+    # Every control register, for the table beside the report
+    register_rows = [["register", "group"] + ["nearest_%s_um" % kind for kind in kind_names]
+                     + ["flops_within_%.0f_um" % REACH, "gates_within_%.0f_um" % REACH]]
+    for entry in sorted(figures, key=lambda entry: entry["name"]):
+        register_rows.append([entry["name"], entry["group"]] + ["%.2f" % entry["nearest"][kind] for kind in kind_names]
+                             + ["%d" % entry["flops"], "%d" % entry["gates"]])
+    return lines, not errors and not failing, register_rows
 
 
 if len(sys.argv) != 5:
     sys.exit("usage: report.py LAYOUT.def spares.csv settings.tcl REPORT")
 def_path, record_path, settings_path, report_path = sys.argv[1:5]
+registers_path = os.path.splitext(report_path)[0] + "_registers.csv"
 try:
-    lines, passed = report(def_path, record_path, settings_path)
+    lines, passed, register_rows = report(def_path, record_path, settings_path)
 except (InputError, ValueError) as error:
-    lines, passed = ["spare report: FAIL, %s" % error], False
+    lines, passed, register_rows = ["spare report: FAIL, %s" % error], False, []
 os.makedirs(os.path.dirname(report_path) or ".", exist_ok=True)
+if register_rows:
+    lines.insert(-1, "each control register's figures: %s" % registers_path)
+    with open(registers_path, "w", newline="") as handle:
+        csv.writer(handle).writerows(register_rows)
+elif os.path.exists(registers_path):
+    os.remove(registers_path)
 with open(report_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
