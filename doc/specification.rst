@@ -581,12 +581,12 @@ There are 77 clusters, 1,309 cells or about 2% of the placed cells. A base
 grid of 13 by 4 clusters (pitches of 23.5 by 19.0 um) covers the whole core,
 so no point lies more than 15.1 um from a grid point. Denser grids add 25
 clusters where the control registers sit: 3 by 3 at the west end (x 0 to 40
-um), beside the op queue and rename, 4 in the west half of the north band
-(x 40 to 120 um), beside the sequencer, and a row of 12 along the south edge
-(y up to 10 um), beside the lane controls and the sequencer's lane-valid
-copies. Each cluster takes the free row stretch nearest its grid point in
-a row within 15 um of it, and keeps 5 um clear of every SRAM pin edge,
-whose pin access needs the room. Every control register (op queue, rename, sequencer and the
+um), beside the op queue and rename, 4 in the west half of the north band (x
+40 to 120 um), beside the sequencer, and a row of 12 along the south edge (y
+up to 10 um), beside the lane controls and the sequencer's lane-valid copies.
+Each cluster takes the free row stretch nearest its grid point in a row within
+15 um of it, and keeps 5 um clear of every SRAM pin edge, whose pin access
+needs the room. Every control register (op queue, rename, sequencer and the
 lanes' valid pipeline, with their copies) must have at least one spare flop
 and four spare gates within 20 um, which ``make spare-report`` checks on the
 routed layout.

@@ -100,7 +100,10 @@ build: both jobs equivalent.
 Spare cells
 -----------
 
-``runs/reports/022-spares.rpt`` lists every cluster and the distances::
+``runs/reports/022-spares.rpt`` lists every cluster and the distances, and
+``runs/reports/022-spare_registers.csv`` gives each control register's
+figures (the report script writes that table since fd44761, after this
+run, and it was run on this run's layout)::
 
     kind   sdfh  nand2  nor2  aoi22  oai22  inv1  inv3  buf2  buf4  xor2  tielo  tiehi   all
     cells   154    231   154     77     77   154    77    77    77    77     77     77  1309
