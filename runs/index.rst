@@ -67,3 +67,5 @@ Records
 - ``019-release-1.2.1-signoff.rst``: gated copies, cloning passes and port register alignment; the full sign-off of release 1.2.1, power against 1.1 and 1.2
 - ``020-release-1.2.1.rst``: the release run of release 1.2.1
 - ``021-clock-tree-trace.rst``: the registers' clock spread traced to the SRAM taps and the long branches, the changes kept and those tried
+- ``022-release-1.3-signoff.rst``: spare cells and the clock tree; the full sign-off of release 1.3, the spares' cost, clock and power against 1.2.1
+- ``023-release-1.3.rst``: the release run of release 1.3
