@@ -29,3 +29,20 @@ and the RTL check, which does not pair the register copies on gated clocks
 and the figures are those of run 022. Release 1.3 is commit 2f2d59b; the
 records, documents and the spare report's table came after it. It is not
 signed off.
+
+Layout checksums
+----------------
+
+The build of run 022, which this release run read, has these files
+(``sha256sum``, paths under ``build/trf``). A rebuild of commit ce5847a or
+later at the flow's fixed thread counts gives the same final DEF (the CI
+build of 57c3be8 did) and the same netlists. The GDS carries the time it
+was written, so its checksum holds for this build alone.
+
+::
+
+    a7d108c185744c9248b3eb645d3748b3649111ff35b3fb189446f79a38833f49  final/trf.def
+    bd662ab74e7cca29f1f6df711b463e96a68d981385433a30caf0f0ba03573d7b  final/trf.v
+    b77470c18a902eb4b68abb65e32f55d16a0eebf9e12443ed046240c39ae9db24  final/trf.gds
+    6616e2ff5df0b1898562bbfa7f609513c4c96b682737c11b63a53eb2f891f99d  synth/trf.v
+    68bee293c99050ed8ec9849ba8ba90b8d0c3bb71fde1340d4149f1065486fc8d  spares/spares.csv
