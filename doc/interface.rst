@@ -71,9 +71,11 @@ Code   Op      Fields
 0x3    STORE   Tile T [6:4], stride [63:32] (signed), base [127:64]
 0x4    ZERO    Tile T [6:4]
 0x5    MMA     C [6:4], A [10:8], B [14:12]
+0x6    ZEROALL None (from release 1.3.1)
 ====== ======= =====================================================================
 
 Every other opcode is unknown. An unknown op is accepted and has no effect.
+Before release 1.3.1, 0x6 was unknown.
 
 Shapes and zero tiles
 ~~~~~~~~~~~~~~~~~~~~~
@@ -85,6 +87,10 @@ reset every tile is 16 rows by 64 bytes and zero.
   zero. A ``CFG`` with any field out of range (rows 0 or above 16, ``colsb`` 0 or
   above 64) has no effect.
 - ``ZERO T`` marks T zero.
+- ``ZEROALL`` marks all eight tiles zero and leaves their shapes as they are.
+  Like ``ZERO`` it takes effect in op order: ops before it see the tiles as
+  before, ops after it see zero tiles. It does not wait for earlier ops to
+  finish. One ``ZEROALL`` does what eight ``ZERO`` ops do.
 - A read of tile T returns byte j of row r as stored when T is not zero,
   r < ``rows(T)`` and j < ``colsb(T)``, and zero otherwise.
 

@@ -82,8 +82,14 @@ not wait for earlier ops to finish, so a ``LOAD`` runs under the pass of the
 The shape table (``rows`` and ``colsb`` for each tile) is read at dispatch,
 and a ``CFG`` writes it when it leaves the queue. A ``CFG`` with every field in
 range leaves the queue only when every earlier op has finished, and then
-unmaps all eight tiles. ``ZERO``, an out-of-range ``CFG``, an unknown opcode and
-a shape mismatch leave the queue at once.
+unmaps all eight tiles. ``ZERO``, ``ZEROALL``, an out-of-range ``CFG``, an
+unknown opcode and a shape mismatch leave the queue at once. ``ZEROALL``
+(release 1.3.1) unmaps all eight tiles as it leaves and keeps the shapes. It
+shares the entry flag that marks a ``CFG`` with valid shapes (``cfg_ok``): the
+flag is set for either op, and every tile is unmapped on the dispatch of an op
+that carries it, while the shapes are written only when the op is also a
+``CFG``. The release made it in metal alone on release 1.3's layout, so it adds
+no register.
 
 Shapes and zero tiles
 ~~~~~~~~~~~~~~~~~~~~~
@@ -98,7 +104,7 @@ Renaming and the free list
 --------------------------
 
 Every ``LOAD`` writes a fresh physical tile, so the ops that still read the
-old contents never wait for it. A ``ZERO`` or ``CFG`` unmaps a tile. An unmapped
+old contents never wait for it. A ``ZERO``, ``ZEROALL`` or ``CFG`` unmaps a tile. An unmapped
 physical tile returns to the free list only when its writer has finished and
 its last reader is done, because a late writer or reader would otherwise meet
 the tile's next owner.

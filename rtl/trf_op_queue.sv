@@ -12,7 +12,7 @@ module trf_op_queue (
 
   output logic         head_valid,
   output logic         head_cfg,
-  output logic         head_cfg_ok,
+  output logic         head_cfg_ok,        // a CFG with valid shapes, or a ZEROALL
   output logic         head_load,
   output logic         head_store,
   output logic         head_zero,
@@ -40,6 +40,7 @@ module trf_op_queue (
   localparam logic [3:0] OPCODE_STORE = 4'h3;
   localparam logic [3:0] OPCODE_ZERO  = 4'h4;
   localparam logic [3:0] OPCODE_MMA   = 4'h5;
+  localparam logic [3:0] OPCODE_ZEROALL = 4'h6;
 
   // PORT REGISTER
 
@@ -73,6 +74,7 @@ module trf_op_queue (
 
   logic [3:0] port_opcode;
   logic       port_cfg_ok;
+  logic       port_clear;
 
   assign port_opcode = port_data[3:0];
 
@@ -87,6 +89,13 @@ module trf_op_queue (
       end
     end
   end
+
+  // An entry's cfg_ok flag marks an op that unmaps every tile when it is
+  // dispatched: a CFG whose shapes are all in range, or a ZEROALL. For a CFG it
+  // also says that the shapes are taken. ZEROALL was added to the op set after
+  // release 1.3 as a metal-only change, so it reuses this flag and keeps its
+  // registers' names rather than adding a flag of its own.
+  assign port_clear = port_opcode == OPCODE_CFG ? port_cfg_ok : port_opcode == OPCODE_ZEROALL;
 
   // FIFO
 
@@ -146,7 +155,7 @@ module trf_op_queue (
     always_ff @(posedge entry_clk) begin
       if (push_here) begin
         cfg_q <= port_opcode == OPCODE_CFG;
-        cfg_ok_q <= port_cfg_ok;
+        cfg_ok_q <= port_clear;
         load_q <= port_opcode == OPCODE_LOAD;
         store_q <= port_opcode == OPCODE_STORE;
         zero_q <= port_opcode == OPCODE_ZERO;

@@ -6,7 +6,7 @@ module trf_rename (
 
   input  logic        head_valid,
   input  logic        head_cfg,
-  input  logic        head_cfg_ok,
+  input  logic        head_cfg_ok,         // a CFG with valid shapes, or a ZEROALL
   input  logic        head_load,
   input  logic        head_store,
   input  logic        head_zero,
@@ -227,12 +227,14 @@ module trf_rename (
 
   // MAP TABLE
 
-  logic do_cfg;
+  logic do_clear;
   logic do_zero;
   logic do_alloc;
   logic do_remap;
 
-  assign do_cfg = dispatch_q && head_cfg && head_cfg_ok;
+  // A CFG with valid shapes and a ZEROALL both unmap every tile. The head's
+  // cfg_ok flag is set for exactly these two ops.
+  assign do_clear = dispatch_q && head_cfg_ok;
   assign do_zero = dispatch_q && head_zero;
   assign do_alloc = ld_valid || (mma_valid && c_alloc_q);
   assign do_remap = do_zero || do_alloc;
@@ -240,7 +242,7 @@ module trf_rename (
   always_ff @(posedge clk) begin
     if (rst) begin
       map_valid <= 8'd0;
-    end else if (do_cfg) begin
+    end else if (do_clear) begin
       map_valid <= 8'd0;
     end else if (do_zero) begin
       map_valid[head_tile_c] <= 1'b0;
@@ -320,7 +322,7 @@ module trf_rename (
 
         if (do_alloc && alloc_phys_q == 4'(p)) begin
           mapped[p] <= 1'b1;
-        end else if (do_cfg || (do_remap && t_mapped_q && t_phys_q == 4'(p))) begin
+        end else if (do_clear || (do_remap && t_mapped_q && t_phys_q == 4'(p))) begin
           mapped[p] <= 1'b0;
         end
 
