@@ -12,6 +12,22 @@ FLOW_STAGES = floorplan pdn pins scan spares gplace clone stitch dplace cts grt 
 FLOW_SETTINGS = flow/settings.tcl
 FINAL_DIR = $(FLOW_BUILD)/final
 
+# LAYOUT SOURCE
+# Release 1.3.1 is release 1.3's layout with a change in spare cells and metal
+# alone. With FINAL_STAGE = metal_eco the final layout is release 1.3's, rebuilt
+# from its commit by eco/base.sh, with the change of ECO_PATCH, and the checks
+# of earlier stages read that build's databases (STAGE_BUILD). FINAL_STAGE = eco
+# runs every stage on this RTL instead.
+FINAL_STAGE ?= metal_eco
+ECO_PATCH = eco/zeroall.tcl
+BASE_DIR = $(patsubst %/,%,$(dir $(BUILD)))/base
+BASE_BUILD = $(BASE_DIR)/source/build/$(DESIGN)
+ifeq ($(FINAL_STAGE),metal_eco)
+STAGE_BUILD = $(BASE_BUILD)
+else
+STAGE_BUILD = $(FLOW_BUILD)
+endif
+
 export FLOW_BUILD
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(SDC_FUNC)
@@ -57,6 +73,11 @@ $(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLO
 	$(stamp)
 $(FLOW_BUILD)/gds/inputs.sha256: flow/gds.py $(FINAL_DIR)/$(DESIGN).def FORCE
 	$(stamp)
+$(FLOW_BUILD)/metal_eco/inputs.sha256: flow/metal_eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(ECO_PATCH) \
+  $(BASE_BUILD)/final/$(DESIGN).odb FORCE
+	$(stamp)
+$(BASE_DIR)/inputs.sha256: eco/base.sh eco/base.conf FORCE
+	$(stamp)
 
 # STAGES
 $(FLOW_BUILD)/%/$(DESIGN).odb: PNR_THREADS = 8
@@ -66,9 +87,42 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/$(stage)/$(DESIGN).odb): $(FLOW_BUI
 	@start=$$(date +%s); $(PNR) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }; \
 	  echo "$* took $$(( $$(date +%s) - start )) s"
 
-# The ECO stage writes the final database, DEF and netlist beside its own.
-$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v: $(FLOW_BUILD)/eco/$(DESIGN).odb
-	@test -f $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
+# RELEASE 1.3
+# Its layout from its commit, checked against the checksums of its final DEF
+# and netlist. The stage databases that the checks read come with it.
+BASE_FILES = $(addprefix $(BASE_BUILD)/,final/$(DESIGN).odb final/$(DESIGN).def dplace/$(DESIGN).odb \
+  dplace/$(DESIGN).def stitch/chains.rpt spares/spares.csv)
+$(BASE_DIR)/base.pass: $(BASE_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "base started $$(date +%T)"
+	@start=$$(date +%s); eco/base.sh $(BASE_DIR) > $(BASE_DIR)/base.log 2>&1 || { tail -n 20 $(BASE_DIR)/base.log; exit 1; }; \
+	  echo "base took $$(( $$(date +%s) - start )) s"
+	@grep '^base: ' $(BASE_DIR)/base.log | tail -n 2
+	@touch $@
+$(BASE_FILES): $(BASE_DIR)/base.pass
+	@test -f $@ || { echo "$@ was not built with release 1.3"; exit 1; }
+
+# METAL ECO
+$(FLOW_BUILD)/metal_eco/$(DESIGN).odb: $(FLOW_BUILD)/metal_eco/inputs.sha256
+	@rm -f $@
+	@echo "metal_eco started $$(date +%T)"
+	@start=$$(date +%s); ECO_BASE=$(BASE_BUILD)/final/$(DESIGN).odb ECO_PATCH=$(ECO_PATCH) \
+	  $(PNR) flow/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 || { tail -n 20 $(@D)/metal_eco.log; exit 1; }; \
+	  echo "metal_eco took $$(( $$(date +%s) - start )) s"
+
+# Metal and via layers that carry a change, net by net, against release 1.3.
+ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+$(FLOW_BUILD)/metal_eco/layers.rpt: eco/layers.py $(BASE_BUILD)/final/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
+	python3 eco/layers.py $(ECO_TECH_LEF) $(BASE_BUILD)/final/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def $@
+eco-report: $(FLOW_BUILD)/metal_eco/layers.rpt
+
+# Bad inputs: a wrong checksum of release 1.3 and two wrong patches.
+metal-eco-bad: $(BASE_DIR)/base.pass
+	CHECK_WORK=$(FLOW_BUILD)/checks/metal_eco_bad PNR="$(PNR)" tests/eco/bad.sh $(BASE_DIR)
+
+# The last stage writes the final database, DEF and netlist beside its own.
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v: $(FLOW_BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
+	@test -f $@ || { echo "$@ was not written by the $(FINAL_STAGE) stage"; exit 1; }
 
 # The SRAMs have no layout, so the merge keeps them as cells of their LEF
 # pins.
@@ -79,8 +133,9 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/gds/inputs.sha256
 	  { tail -n 20 $(FLOW_BUILD)/gds/gds.log; exit 1; }; \
 	  echo "gds took $$(( $$(date +%s) - start )) s"
 
-.PHONY: $(FLOW_STAGES) gds place route layout-image route-image floorplan-check flow-check
-$(FLOW_STAGES): %: $(FLOW_BUILD)/%/$(DESIGN).odb
+.PHONY: $(FLOW_STAGES) base metal_eco eco-report metal-eco-bad gds place route layout-image route-image floorplan-check flow-check
+$(FLOW_STAGES) metal_eco: %: $(FLOW_BUILD)/%/$(DESIGN).odb
+base: $(BASE_DIR)/base.pass
 place: dplace
 gds: $(FINAL_DIR)/$(DESIGN).gds
 route: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds
@@ -88,24 +143,24 @@ route: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN
 # PICTURES
 # The placer draws none, so the pictures come from OpenROAD's viewer, read
 # from the DEF.
-$(FLOW_BUILD)/dplace/$(DESIGN).png: flow/image.tcl $(FLOW_BUILD)/dplace/$(DESIGN).odb
-	IMAGE_STAGE=dplace QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(FLOW_BUILD)/dplace/image.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/dplace/image.log; exit 1; }
-layout-image: $(FLOW_BUILD)/dplace/$(DESIGN).png
+$(STAGE_BUILD)/dplace/$(DESIGN).png: flow/image.tcl $(STAGE_BUILD)/dplace/$(DESIGN).odb
+	IMAGE_STAGE=dplace FLOW_BUILD=$(STAGE_BUILD) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(STAGE_BUILD)/dplace/image.log 2>&1 || { tail -n 20 $(STAGE_BUILD)/dplace/image.log; exit 1; }
+layout-image: $(STAGE_BUILD)/dplace/$(DESIGN).png
 
 $(FINAL_DIR)/$(DESIGN).png: flow/image.tcl $(FINAL_DIR)/$(DESIGN).def
 	IMAGE_STAGE=final IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
 route-image: $(FINAL_DIR)/$(DESIGN).png
 
 # CHECKS
-floorplan-check: $(FLOW_BUILD)/dplace/$(DESIGN).odb
-	CHECK_DEF=$(FLOW_BUILD)/dplace/$(DESIGN).def $(PNR) tests/floorplan_check.tcl
-	PNR="$(PNR)" tests/floorplan_check_bad.sh $(FLOW_BUILD)/dplace/$(DESIGN).def
+floorplan-check: $(STAGE_BUILD)/dplace/$(DESIGN).odb
+	CHECK_DEF=$(STAGE_BUILD)/dplace/$(DESIGN).def $(PNR) tests/floorplan_check.tcl
+	PNR="$(PNR)" tests/floorplan_check_bad.sh $(STAGE_BUILD)/dplace/$(DESIGN).def
 
 # The placed and the routed design, then the bad inputs that the check must
 # reject.
-flow-check: $(FLOW_BUILD)/dplace/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def
-	CHECK_STAGE=placed CHECK_DEF=$(FLOW_BUILD)/dplace/$(DESIGN).def $(PNR) tests/flow_check.tcl
+flow-check: $(STAGE_BUILD)/dplace/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def
+	CHECK_STAGE=placed CHECK_DEF=$(STAGE_BUILD)/dplace/$(DESIGN).def $(PNR) tests/flow_check.tcl
 	CHECK_STAGE=routed CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def $(PNR) tests/flow_check.tcl
-	PNR="$(PNR)" tests/flow_check_bad.sh $(FLOW_BUILD)/dplace/$(DESIGN).def
+	PNR="$(PNR)" tests/flow_check_bad.sh $(STAGE_BUILD)/dplace/$(DESIGN).def
 
 FORCE:

@@ -159,6 +159,7 @@ set port_gate_reach 25.0        ;# um from a port registers' gate to a tree net 
 set hold_margin 10
 set eco_setup_margin 10         ;# ps kept by the ECO for the new wires of touched nets and later changes
 set eco_hold_margin 11          ;# ps, the repairs' 10 and 1 for the extraction
+set eco_route_layers M2-M3       ;# new nets of a metal-only change, so that it touches few masks
 
 # GLOBAL ROUTE
 # Share of each layer's tracks kept back from the global router. The M7

@@ -27,9 +27,10 @@ endef
 endif
 
 # ROUTED DESIGN
-# The ECO stage writes the final database and parasitics beside the DEF.
-$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/eco/$(DESIGN).odb
-	@test -f $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
+# The last stage writes the final database and parasitics beside the DEF.
+FINAL_STAGE ?= eco
+$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef: $(FLOW_BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
+	@test -f $@ || { echo "$@ was not written by the $(FINAL_STAGE) stage"; exit 1; }
 
 # VIEW INPUTS
 $(VIEWS_DIR)/lef.sha256: flow/views_lef.tcl $(FLOW_SETTINGS) $(FINAL_DIR)/$(DESIGN).def FORCE

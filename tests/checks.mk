@@ -5,7 +5,8 @@ CHECK_STAGE ?= dplace
 CHECK_DIR = $(BUILD)/checks
 CHECK_DB = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).odb
 CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def
-STITCH_REPORT = $(BUILD)/stitch/chains.rpt
+STAGE_BUILD ?= $(BUILD)
+STITCH_REPORT = $(STAGE_BUILD)/stitch/chains.rpt
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SIM_CHECK ?= $(SIM)
 

@@ -205,8 +205,23 @@ def read_record(path):
     return spares
 
 
+USED_HEADER = ["spare", "kind", "gate", "x_um", "y_um"]
+
+
+def read_used(path):
+    lines = read_lines(path)
+    if not lines or next(csv.reader(lines[:1])) != USED_HEADER:
+        raise InputError("%s: no header line '%s'" % (path, ",".join(USED_HEADER)))
+    used = {}
+    for number, fields in enumerate(csv.reader(lines[1:]), 2):
+        if len(fields) != len(USED_HEADER) or not SPARE_NAME.match(fields[0]):
+            raise InputError("%s:%d: unreadable line '%s'" % (path, number, ",".join(fields)))
+        used[fields[0]] = {"master_kind": fields[1], "gate": fields[2]}
+    return used
+
+
 # CHECKS
-def check_spares(design, record, kinds, masters):
+def check_spares(design, record, kinds, masters, used):
     errors = []
     units = design["units"]
     components = design["components"]
@@ -254,10 +269,25 @@ def check_spares(design, record, kinds, masters):
         if name.startswith(PREFIX) and name not in record:
             errors.append("%s: in the DEF, not in the record" % name)
 
+    # Spares that a metal-only change took: each drives a net, and only its
+    # own cluster's tie net among the spares' nets.
+    for name in sorted(used):
+        if name not in record:
+            errors.append("%s: used by the metal ECO, not in the record" % name)
+            continue
+        if not components.get(name, {"master": ""})["master"].startswith(used[name]["master_kind"] + "_"):
+            errors.append("%s: used as %s, is %s" % (name, used[name]["master_kind"],
+                                                     components.get(name, {"master": "nothing"})["master"]))
+        master = masters.get(components.get(name, {"master": ""})["master"])
+        for pin, info in sorted((master or {"pins": {}})["pins"].items()):
+            net = pin_net.get((name, pin))
+            if info["direction"] == "OUTPUT" and (net is None or net.startswith(PREFIX)):
+                errors.append("%s: used by the metal ECO, output %s drives %s" % (name, pin, net or "no net"))
+
     # Connections
     pins_checked = 0
     for name, spare in sorted(record.items()):
-        if name not in components or spare["kind"] not in kinds:
+        if name not in components or spare["kind"] not in kinds or name in used:
             continue
         master = masters.get(components[name]["master"])
         if master is None:
@@ -326,7 +356,7 @@ def table(rows):
                       for column, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
 
 
-def report(def_path, record_path, settings_path):
+def report(def_path, record_path, settings_path, used_path):
     lines = []
     if not os.environ.get("FLOW_HOME"):
         raise InputError("FLOW_HOME is not set, so the cell LEFs cannot be found")
@@ -334,19 +364,20 @@ def report(def_path, record_path, settings_path):
     kinds = read_settings(settings_path)
     masters = read_lefs(lef_paths)
     record = read_record(record_path)
+    used = read_used(used_path) if used_path else {}
     design = read_def(def_path)
     units = design["units"]
     components = design["components"]
     kind_names = list(kinds)
     gate_kinds = [kind for kind in kind_names if kind not in ("sdfh", "tielo", "tiehi")]
 
-    errors, pins_checked = check_spares(design, record, kinds, masters)
+    errors, pins_checked = check_spares(design, record, kinds, masters, used)
 
-    # Spares in the DEF
+    # Spares in the DEF that are left
     spares = {kind: [] for kind in kind_names}
     for name, component in components.items():
         match = SPARE_NAME.match(name)
-        if match and (match.group(2) or match.group(3)) in spares:
+        if match and (match.group(2) or match.group(3)) in spares and name not in used:
             x, y = centre(name, component, masters, units)
             spares[match.group(2) or match.group(3)].append((x, y, name))
     missing = [kind for kind in kind_names if not spares[kind]]
@@ -421,8 +452,12 @@ def report(def_path, record_path, settings_path):
     core_area = (x1 - x0) * (y1 - y0) / units / units
     lines.append("")
     lines.append("TOTALS")
+    used_counts = [sum(1 for name in used if name in record and record[name]["kind"] == kind) for kind in kind_names]
     lines.extend(table([["kind"] + kind_names + ["all"],
-                        ["cells"] + ["%d" % len(spares[kind]) for kind in kind_names]
+                        ["cells"] + ["%d" % (len(spares[kind]) + count) for kind, count in zip(kind_names, used_counts)]
+                        + ["%d" % (sum(len(found) for found in spares.values()) + sum(used_counts))],
+                        ["used"] + ["%d" % count for count in used_counts] + ["%d" % sum(used_counts)],
+                        ["left"] + ["%d" % len(spares[kind]) for kind in kind_names]
                         + ["%d" % sum(len(found) for found in spares.values())]]))
     die = design["die"]
     lines.append("clusters %d, spare cell area %.1f um2, %.2f%% of the core" % (
@@ -430,11 +465,22 @@ def report(def_path, record_path, settings_path):
     lines.append("core %.2f x %.2f um (%.0f um2) from the rows, die %.2f x %.2f um" % (
         (x1 - x0) / units, (y1 - y0) / units, core_area, (die[2] - die[0]) / units, (die[3] - die[1]) / units))
 
+    # USED
+    if used_path:
+        lines.append("")
+        lines.append("USED BY THE METAL ECO (%s)" % used_path)
+        rows = [["spare", "kind", "gate", "x_um", "y_um"]]
+        for name in sorted(used):
+            if name in components:
+                x, y = centre(name, components[name], masters, units)
+                rows.append([name, record.get(name, {"kind": "?"})["kind"], used[name]["gate"], "%.2f" % x, "%.2f" % y])
+        lines.extend(table(rows))
+
     # CONTROL REGISTERS
     lines.append("")
     lines.append("CONTROL REGISTERS")
-    lines.append("Nearest spare of each kind, worst register of the group, in um between cell centres, and the "
-                 "fewest spare")
+    lines.append("Nearest spare of each kind that is left, worst register of the group, in um between cell centres, "
+                 "and the fewest spare")
     lines.append("flops and gates within %.0f um. Every register needs %d flop and %d gates within %.0f um."
                  % (REACH, MIN_FLOPS, MIN_GATES, REACH))
     group_names = [group for group, _ in GROUPS]
@@ -486,12 +532,13 @@ def report(def_path, record_path, settings_path):
     return lines, not errors and not failing, register_rows
 
 
-if len(sys.argv) != 5:
-    sys.exit("usage: report.py LAYOUT.def spares.csv settings.tcl REPORT")
+if len(sys.argv) not in (5, 6):
+    sys.exit("usage: report.py LAYOUT.def spares.csv settings.tcl REPORT [spares_used.csv]")
 def_path, record_path, settings_path, report_path = sys.argv[1:5]
+used_path = sys.argv[5] if len(sys.argv) == 6 else None
 registers_path = os.path.splitext(report_path)[0] + "_registers.csv"
 try:
-    lines, passed, register_rows = report(def_path, record_path, settings_path)
+    lines, passed, register_rows = report(def_path, record_path, settings_path, used_path)
 except (InputError, ValueError) as error:
     lines, passed, register_rows = ["spare report: FAIL, %s" % error], False, []
 os.makedirs(os.path.dirname(report_path) or ".", exist_ok=True)

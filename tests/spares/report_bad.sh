@@ -10,14 +10,17 @@ rm -rf "$work" && mkdir -p "$work" || exit 1
 trap 'rm -f "$work"/*.def' EXIT
 status=0
 
+# SPARES_USED names the spares that a metal-only change took, if any.
+used=${SPARES_USED:-}
+
 run_report() {
-    python3 tests/spares/report.py "$2" "$3" "$settings" "$work/$1.rpt" > "$work/$1.log" 2>&1
+    python3 tests/spares/report.py "$2" "$3" "$settings" "$work/$1.rpt" ${5:-$used} > "$work/$1.log" 2>&1
 }
 
 expect_failure() {
     local name=$1
     local message=$2
-    run_report "$name" "$3" "$4"
+    run_report "$name" "$3" "$4" "" "${5:-}"
     local code=$?
     if [ $code -ne 1 ]; then
         echo "bad input $name: report ended with $code, expected 1"
@@ -47,7 +50,8 @@ fi
 echo "base copy: passes"
 
 flop=$(awk -F, '$3 == "sdfh" { print $2; exit }' "$record")
-gate=$(awk -F, '$3 == "nand2" { print $2; exit }' "$record")
+gate=$(awk -F, -v used="${used:-/dev/null}" 'BEGIN { while ((getline line < used) > 0) { split(line, field, ","); taken[field[1]] = 1 } }
+    $3 == "nand2" && !($2 in taken) { print $2; exit }' "$record")
 if [ -z "$flop" ] || [ -z "$gate" ]; then
     echo "no spare flop or NAND2 in $record"
     exit 1
@@ -80,6 +84,11 @@ perl -pe "s/ \\( $gate A \\)//; \$nets = 1 if /^NETS /;
     if (\$nets && !\$done && s/^(\\s*- (?!spare_)\\S+) /\$1 ( $gate A ) /) { \$done = 1 }" \
     "$work/base.def" > "$work/logic.def"
 expect_failure logic "$gate: pin A is on " "$work/logic.def" "$record"
+
+# SPARE CLAIMED AS USED
+# A spare that is still tied is listed as taken by a metal-only change.
+printf 'spare,kind,gate,x_um,y_um\n%s,NAND2x1,claimed,0,0\n' "$gate" > "$work/claimed.csv"
+expect_failure claimed "$gate: used by the metal ECO, output Y drives no net" "$work/base.def" "$record" "$work/claimed.csv"
 
 # EMPTY RECORD
 : > "$work/empty.csv"
