@@ -22,9 +22,12 @@ if ! git rev-parse --git-dir >/dev/null 2>&1; then
     echo "base: $root is not a git clone, so release $BASE_RELEASE's commit cannot be read"
     exit 1
 fi
+if ! git cat-file -e "$BASE_COMMIT^{commit}" 2>/dev/null && [ "$(git rev-parse --is-shallow-repository)" = true ]; then
+    echo "base: shallow clone, fetching the history"
+    git fetch -q --unshallow || true
+fi
 if ! git cat-file -e "$BASE_COMMIT^{commit}" 2>/dev/null; then
     echo "base: commit $BASE_COMMIT (release $BASE_RELEASE) is not in this clone's history"
-    echo "base: a shallow clone needs 'git fetch --unshallow' first"
     exit 1
 fi
 
