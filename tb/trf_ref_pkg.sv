@@ -9,6 +9,7 @@ package trf_ref_pkg;
   localparam logic [3:0] OP_STORE = 4'h3;
   localparam logic [3:0] OP_ZERO = 4'h4;
   localparam logic [3:0] OP_MMA = 4'h5;
+  localparam logic [3:0] OP_ZEROALL = 4'h6;
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
 
@@ -296,6 +297,12 @@ package trf_ref_pkg;
           version[op[6:4]]++;
         end
         OP_MMA: do_mma(int'(op[6:4]), int'(op[10:8]), int'(op[14:12]), seq);
+        OP_ZEROALL: begin
+          for (int t = 0; t < TILES; t++) begin
+            zero[t] = 1'b1;
+            version[t]++;
+          end
+        end
         default: ;
       endcase
     endfunction

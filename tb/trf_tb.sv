@@ -123,6 +123,9 @@ module trf_tb;
   int unsigned spacing_seq[$];
   longint unsigned spacing_cycle[$];
 
+  int unsigned zeroall_count;
+  int unsigned zeroall_busy;       // ZEROALL accepted while requests, store rows and A rows are due
+
   // PORT MONITOR
 
   function automatic void check_reset_outputs();
@@ -195,6 +198,11 @@ module trf_tb;
 
     // op port
     if (op_valid && op_ready === 1'b1) begin
+      if (op_data[3:0] == OP_ZEROALL) begin
+        zeroall_count++;
+        if (model.requests.size() != 0 && model.stores.size() != 0 && model.a_rows.size() != 0)
+          zeroall_busy++;
+      end
       model.execute(op_data, op_seq);
       op_seq++;
       last_op_cycle = cycle;
@@ -410,6 +418,10 @@ module trf_tb;
     op[10:8] = 3'(a);
     op[14:12] = 3'(b);
     return op;
+  endfunction
+
+  function automatic logic [127:0] op_zeroall();
+    return blank_op(OP_ZEROALL);
   endfunction
 
   function automatic void send(logic [127:0] op);
@@ -673,12 +685,15 @@ module trf_tb;
             break;
           end
       send(op_mma(c, a, b));
-    end else if (kind < 88) begin
+    end else if (kind < 86) begin
       send(op_zero(t));
+    end else if (kind < 88) begin
+      send(op_zeroall());
     end else if (kind < 95) begin
       random_cfg();
     end else begin
-      op = blank_op(4'(random.range(5, 15) + 1));
+      // unknown codes 0x7 to 0xF and 0x0
+      op = blank_op(4'(random.range(6, 15) + 1));
       send(op);
     end
   endfunction
@@ -1246,6 +1261,201 @@ module trf_tb;
     for (int k = 0; k < 6; k++)
       send(op_mma(k % 2, 2 + k % 2, 5));
     check_tiles();
+
+    zeroall_cases();
+    free_list_cases();
+  endtask
+
+  // ZEROALL
+
+  task automatic zeroall_cases();
+    int r[8];
+    int c[8];
+    logic [127:0] op;
+    logic [63:0] base;
+    longint unsigned requests_before;
+    int waited;
+    set_latency(4, 8);
+    set_ready(cache.request_ready, READY_ALWAYS);
+    set_ready(cache.store_ready, READY_ALWAYS);
+    reset_dut();
+
+    // The load after a ZEROALL runs under the passes before it. Its tile has
+    // no role and is not a queued C, so it goes to the group that A is read from.
+    load_sources();
+    send(op_mma(0, 2, 7));
+    wait_idle();
+    for (int k = 0; k < 4; k++)
+      send(op_mma(0, 2 + k % 2, 7));
+    send(op_zeroall());
+    requests_before = cache.request_count;
+    send(op_load(5, 64'h0000_0000_0020_0000, 32'd64));
+    for (waited = 0; cache.request_count == requests_before && waited < 2000; waited++)
+      @(negedge clk);
+    if (model.a_rows.size() == 0)
+      report_error($sformatf("load after a ZEROALL sent its first request after %0d cycles, once the passes had ended",
+                             waited));
+    else
+      $display("zeroall: load request after %0d cycles, %0d A rows of earlier passes still to come", waited,
+               model.a_rows.size());
+    send(op_mma(1, 5, 7));
+    check_tiles();
+
+    // Each tile loaded, stored and used by an MMA right after a ZEROALL, while
+    // a load, a pass and a stalled store from before it are still running.
+    set_latency(40, 80);
+    set_ready(cache.store_ready, READY_RANDOM, 50, 20, 20, 60);
+    zeroall_count = 0;
+    zeroall_busy = 0;
+    for (int t = 0; t < 8; t++) begin
+      base = 64'h0000_0000_0021_0000 + 64'(t) * 64'h4000;
+      for (int k = 0; k < 8; k++)
+        send(op_load(k, base + 64'(k) * 64'h400, 32'd64));
+      send(op_store((t + 4) % 8, base + 64'h2000, 32'd64));
+      send(op_load((t + 1) % 8, base + 64'h2400, 32'd64));
+      send(op_mma((t + 2) % 8, (t + 1) % 8, (t + 3) % 8));
+      send(op_zeroall());
+      send(op_store(t, base + 64'h2800, -32'sd64));
+
+      send(op_load((t + 5) % 8, base + 64'h2C00, 32'd64));
+      send(op_mma((t + 6) % 8, (t + 5) % 8, (t + 5) % 8));
+      send(op_zeroall());
+      send(op_mma(t, (t + 5) % 8, (t + 6) % 8));
+      send(op_load((t + 7) % 8, base + 64'h3000, 32'd64));
+      send(op_mma(t, (t + 7) % 8, (t + 7) % 8));
+      send(op_store(t, base + 64'h3400, 32'd64));
+
+      send(op_zeroall());
+      if (t % 2 == 1) begin
+        send(op_zeroall());
+        send(op_zeroall());
+      end
+      send(op_load(t, base + 64'h3800, 32'd64));
+      send(op_mma((t + 1) % 8, t, t));
+      send(op_store((t + 1) % 8, base + 64'h3C00, 32'd64));
+      while (op_queue.size() > 8)
+        @(negedge clk);
+    end
+    check_tiles();
+    $display("zeroall: %0d of %0d ZEROALL met line requests, store rows and A rows still due", zeroall_busy,
+             zeroall_count);
+    if (zeroall_busy < 8)
+      report_error($sformatf("only %0d ZEROALL met loads, stores and passes still running", zeroall_busy));
+
+    // Shapes stay as the last CFG set them, also when the ZEROALL word holds
+    // other shapes in the bits that it ignores.
+    set_latency(6, 14);
+    set_ready(cache.store_ready, READY_RANDOM, 80);
+    r = '{3, 3, 16, 9, 3, 5, 16, 9};
+    c = '{64, 20, 64, 33, 17, 64, 1, 40};
+    send(op_cfg(r, c));
+    send(op_zeroall());
+    for (int t = 0; t < 8; t++)
+      send(op_load(t, 64'h0000_0000_0023_0000 + 64'(t) * 64'h400 + 64'(t), 32'd70));
+    send(op_mma(0, 1, 2));
+    send(op_mma(4, 0, 6));
+    send(op_mma(7, 3, 1));
+    check_tiles();
+
+    op = op_cfg('{16, 16, 16, 16, 16, 16, 16, 16}, '{64, 64, 64, 64, 64, 64, 64, 64});
+    op[3:0] = OP_ZEROALL;
+    send(op);
+    for (int t = 0; t < 8; t += 2)
+      send(op_load(t, 64'h0000_0000_0023_4000 + 64'(t) * 64'h400, 32'd64));
+    send(op_mma(4, 2, 0));
+    check_tiles();
+
+    // an out-of-range CFG leaves the shapes, the ZEROALL after it still zeroes
+    send(op_load(3, 64'h0000_0000_0023_8000, 32'd64));
+    op = op_cfg('{16, 16, 16, 16, 16, 16, 16, 16}, '{64, 64, 64, 64, 64, 64, 64, 64});
+    op[32 + 12*5 +: 5] = 5'd0;
+    send(op);
+    send(op_zeroall());
+    send(op_store(3, 64'h0000_0000_0023_8400, 32'd64));
+    send(op_load(5, 64'h0000_0000_0023_8800, 32'd64));
+    send(op_zeroall());
+    send(op_cfg(r, c));
+    send(op_load(1, 64'h0000_0000_0023_8C00, 32'd64));
+    check_tiles();
+    send_shapes(16, 64);
+    wait_idle();
+  endtask
+
+  // FREE LIST
+
+  // Checks that the A rows of each watched op come one every 16/LANES cycles.
+  function automatic void check_full_rate(string name);
+    int late;
+    late = 0;
+    for (int k = 1; k < spacing_seq.size(); k++)
+      if (spacing_seq[k] == spacing_seq[k - 1] && spacing_cycle[k] - spacing_cycle[k - 1] != longint'(step)) begin
+        late++;
+        if (late <= 3)
+          report_error($sformatf("%s: A row of op %0d in cycle %0d, %0d cycles after the previous one, expected %0d",
+                                 name, spacing_seq[k], spacing_cycle[k], spacing_cycle[k] - spacing_cycle[k - 1],
+                                 step));
+      end
+    if (spacing_seq.size() == 0)
+      report_error($sformatf("%s: no A row seen", name));
+    $display("%s: %0d A rows watched, %0d late", name, spacing_seq.size(), late);
+    spacing_seq.delete();
+    spacing_cycle.delete();
+  endfunction
+
+  task automatic watch_full_rate(string name, logic [127:0] op);
+    wait_idle();
+    spacing_watch = 1'b1;
+    send(op);
+    wait_idle();
+    spacing_watch = 1'b0;
+    check_full_rate(name);
+  endtask
+
+  // Every physical tile of a group is taken and then unmapped. A tile that
+  // did not come back to the free list would leave the group one short, so
+  // the eighth tile placed in it below would land in the other group, beside
+  // the pass's A or C, and that pass would run at half rate. A CFG, a ZEROALL
+  // or a reset in between would hide such a leak.
+  task automatic free_list_cases();
+    set_latency(6, 10);
+    set_ready(cache.request_ready, READY_ALWAYS);
+    set_ready(cache.store_ready, READY_ALWAYS);
+    reset_dut();
+
+    // group 0, through eight sources
+    for (int t = 0; t < 8; t++)
+      send(op_load(t, 64'h0000_0000_0024_0000 + 64'(t) * 64'h400, 32'd64));
+    wait_idle();
+    for (int t = 0; t < 8; t++)
+      send(op_zero(t));
+    wait_idle();
+    for (int t = 1; t < 8; t++)
+      send(op_load(t, 64'h0000_0000_0024_2000 + 64'(t) * 64'h400, 32'd64));
+    send(op_mma(0, 1, 2));
+    wait_idle();
+    send(op_load(1, 64'h0000_0000_0024_4000, 32'd64));
+    watch_full_rate("eighth tile of group 0", op_mma(0, 1, 2));
+
+    // group 1, through seven accumulators and a reload of one of them
+    for (int t = 0; t < 8; t++)
+      send(op_zero(t));
+    wait_idle();
+    for (int t = 0; t < 7; t++)
+      send(op_mma(t, 7, 7));
+    wait_idle();
+    send(op_load(0, 64'h0000_0000_0024_4400, 32'd64));
+    wait_idle();
+    for (int t = 0; t < 8; t++)
+      send(op_zero(t));
+    wait_idle();
+    send(op_load(7, 64'h0000_0000_0024_4800, 32'd64));
+    wait_idle();
+    for (int t = 0; t < 7; t++)
+      send(op_mma(t, 7, 7));
+    wait_idle();
+    send(op_load(0, 64'h0000_0000_0024_4C00, 32'd64));
+    watch_full_rate("eighth tile of group 1", op_mma(0, 7, 7));
+    check_tiles();
   endtask
 
   // READY PATTERNS
@@ -1422,6 +1632,12 @@ module trf_tb;
       send(op_mma(1, 2, 7));
       send(op_mma(0, 7, 2));
       close_window("two MMA on written C", -1, 2 * rows * colsb);
+
+      open_window();
+      send(op_zeroall());
+      send(op_store(2, base + 64'h1C00, 32'd64));
+      send(op_mma(1, 2, 7));
+      close_window("ZEROALL, then a store and an MMA of zero tiles", 0, rows * colsb);
     end
     check_tiles();
   endtask
