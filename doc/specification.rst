@@ -611,6 +611,38 @@ so they are on no scan chain and are counted apart in the gating figures. A
 change that uses a spare flop and must keep it scanned rewires SE to
 ``scan_en`` and splices SI and QN into a chain, also in metal.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change after tape-out starts from the released layout and adds, moves and
+resizes no cell. We rebuild the start from the release's commit
+(``eco/base.sh``, ``make base``) and hold it to the checksums of the final DEF
+and netlist recorded at that release, so the start is the taped-out layout
+and not a new build of it. The change itself is a patch file under ``eco/``:
+the spare gates that it takes, each with its inputs, its output net and the
+cell or place it stands beside, and the existing pins that move to another
+net. The stage ``flow/metal_eco.tcl`` picks the nearest unused spare of each
+kind, rewires the spares and the moved pins, and routes.
+
+The patch is written by hand from the old netlist and the new RTL, since no
+tool derives a functional patch. The equivalence check then proves the
+routed netlist against the new RTL's synthesis, and the RTL check against the
+new RTL. Two rules keep the change small:
+
+- Where the new logic replaces what one gate drives, the new gate takes over
+  that gate's output net and the old gate's output is lifted off it. The net's
+  wire to its loads stays as it was.
+- The router keeps every wire that still serves. New nets route on M2 and M3,
+  and an existing net may add wire only up to its own top layer. The stage
+  fails if a cell changed, if a net that it drives has other than one
+  driver, or if router violations or wiring faults remain.
+
+``make eco-report`` lists the metal and via layers that carry a change, net
+by net, against the start DEF, and sign-off's frozen check holds the layers
+above them, the cells and their places, the pins and the outline unchanged.
+Release 1.3.1 is such a change (op ``ZEROALL``, section Ops and dispatch): nine
+spare gates, three moved pins, and a change on M1 to M4 and V1 to V3 only.
+
 Long-span control registers
 ---------------------------
 
