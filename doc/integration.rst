@@ -81,6 +81,24 @@ The SRAM clock pins are tapped ahead of the registers that drive their
 inputs, which is why their insertion delay is shorter. They need nothing
 from the parent's tree.
 
+Op set
+------
+
+The issue logic sends the ops of the interface specification, section Ops.
+Release 1.3.1 adds one, ``ZEROALL`` (0x6, no fields), which marks all eight
+tiles zero and leaves their shapes as they are. It replaces the eight
+``ZERO`` ops or the ``CFG`` that software used to clear the accumulators
+between kernels.
+
+- It takes effect in op order, like ``ZERO``: ops accepted before it read and
+  write the tiles as before, and ops accepted after it see zero tiles.
+- It leaves the queue at once and does not wait for earlier ops to finish,
+  unlike a ``CFG`` with valid shapes, so a kernel's loads can start under the
+  last passes of the kernel before.
+- Blocks of releases 1.0 to 1.3 take 0x6 as an unknown op, which is accepted
+  and has no effect. Issue logic that may meet such a block must send the
+  eight ``ZERO`` ops there, or a ``CFG``.
+
 Interface timing
 ----------------
 
@@ -242,6 +260,45 @@ A metal-only change uses them as follows:
   the spare flops are not behind a clock gate.
 - Only metal and vias change. The tie cells stay where they are, and a tie
   net that loses all its loads may be left in place.
+
+Metal-only change of release 1.3.1
+----------------------------------
+
+Release 1.3.1 is release 1.3's layout with op ``ZEROALL`` added in spare
+cells and wiring alone. No cell was added, moved, resized or removed, and
+the pins, their order and the outline are those of 1.3, so the LEF and the
+pin order file are unchanged. The netlist, the GDS, the SPEF and the timing
+views are new.
+
+For a chip that has taped out with release 1.3, only these masks change:
+
+====================================== ================================================
+Masks                                  Release 1.3.1 against 1.3
+====================================== ================================================
+M1, V1, M2, V2, M3, V3, M4             New and trimmed wires and vias of 27 nets
+Front-end layers, V4 to V8, M5 to M9   Unchanged, held by sign-off's frozen check
+====================================== ================================================
+
+The change took 9 of the 1,309 spare cells:
+
+============ ====== ===== ============ ========================================
+Kind         Spares Used  Left         Clusters used
+============ ====== ===== ============ ========================================
+NOR2         154    3     151          13 (2), 27
+NAND2        231    2     229          41 (2)
+AOI22        77     1     76           13
+INVx1        154    1     153          27
+INVx3        77     2     75           41, 55
+Other kinds  616    0     616
+============ ====== ===== ============ ========================================
+
+``build/trf/metal_eco/spares_used.rpt`` names each spare and the gate it
+became, ``build/trf/metal_eco/nets_changed.rpt`` every net whose pins
+changed, and ``make eco-report`` (``build/trf/metal_eco/layers.rpt``) the
+layers each net changed on. Record 024 has the patch and how its wiring was
+kept off the upper masks. The flop spares were not needed, and every
+control register still has a spare flop and four spare gates within 20 um
+(``make spare-report``).
 
 Power
 -----
