@@ -112,12 +112,12 @@ early: $(SYNTH_NETLIST)
 # even when sign-off fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS =
-signoff: route views clock-report clock-trace
+signoff: synth route views clock-report clock-trace
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) -k views-check drc-sram-check outline-check spare-report || status=1; \
 	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad outline-check-bad \
-	  spare-report-bad || status=1; \
+	  spare-report-bad metal-eco-bad eco-report || status=1; \
 	exit $$status
 
 clean:
