@@ -10,6 +10,6 @@ trf,hold_slack_ns,0.009647
 trf,period_ns,0.714
 trf,power_mw,183.842
 trf,setup_slack_ns,0.012859
-trf,synth_cells,51417
+trf,synth_cells,51324
 trf,timed_endpoints,94754
-trf,wire_length_um,510003
+trf,wire_length_um,510127
