@@ -8,9 +8,11 @@ is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
 RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
-The figures below are those of release 1.3. They come from the layout of
-commit ce5847a, which the full sign-off of run 022 measured. Each names the
-run or the report it is read from.
+The figures below are those of release 1.3.1, which is release 1.3's
+layout with a change in metal (section Metal-only change of release 1.3.1).
+They come from the layout of commit 3498381, which the full sign-off of run
+025 measured, and where a figure names run 022, release 1.3's, run 025 read
+the same. Each names the run or the report it is read from.
 
 Views
 -----
@@ -244,7 +246,9 @@ Instance      Cell                    Count Connections
 An instance's full name is ``spare_cNN_`` followed by the name in the table,
 with NN the cluster's number (``spare_c07_nand2_1``). The report
 ``build/trf/spares/spare_report.rpt`` lists every cluster's place, and the
-insertion record ``build/trf/spares/spares.csv`` every cell's. The cells are
+insertion record every cell's (``build/trf/spares/spares.csv`` of the build
+that placed them, ``build/base/source/build/trf/spares/spares.csv`` for
+release 1.3.1, whose cells are release 1.3's). The cells are
 placed fixed, and the flow never sizes, moves, buffers or removes them.
 
 A metal-only change uses them as follows:
@@ -410,22 +414,21 @@ run in SIGNOFF FAIL on two ``tool:`` rows (run 011), and release 1.1 on the
 same two (run 014). Release 1.2 passed sign-off's RTL check and failed on
 the M4.S.2 row alone (run 018). Since release 1.2.1 the RTL check fails
 again, because it does not pair the layout's copies of registers that load
-on a clock gate, and its row is back (records 019 and 022); the release
-runs of 1.2.1 and 1.3 fail on both rows (records 020 and 023). Both stand in ``signoff/pending``, each with an own
-check in its place. The project row of the surviving mutant is a bench gap,
-not a fault of the block, and is left out here.
+on a clock gate, and its row is back (records 019, 022 and 025); the release
+runs of 1.2.1, 1.3 and 1.3.1 fail on both rows (records 020, 023 and 026).
+Both stand in ``signoff/pending``, each with an own check in its place.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
-                                 022), each between a signal pin and a supply   kit's ``fakeregfile_128x64`` abstract is
+``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract (runs   Expect them in the chip's DRC wherever the
+                                 022, 025), each between a signal pin and a     kit's ``fakeregfile_128x64`` abstract is
                                  stripe, 24 nm against 40 nm                    used. Only a corrected abstract clears them
-``trf:rtl``                      447 register copies unpaired, 5,720 next       Use ``make equiv``'s proof of the final
+``trf:rtl``                      447 register copies unpaired, 5,712 next       Use ``make equiv``'s proof of the final
                                  states reported as differing; the ungated      netlist against the RTL (both jobs), or an
                                  RTL passes 7 of 7 on the same flow             equivalence tool that pairs register copies
 ================================ ============================================== ==============================================
 
 Apart from this, the kit's DRC deck reported 57,345 markers in 13 rules that
-stock blocks of the kit also break (run 022), on the 50 of 248 windows that it
+stock blocks of the kit also break (runs 022 and 025), on the 50 of 248 windows that it
 samples. A chip's DRC will show them in every block of this kit.

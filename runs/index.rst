@@ -69,3 +69,6 @@ Records
 - ``021-clock-tree-trace.rst``: the registers' clock spread traced to the SRAM taps and the long branches, the changes kept and those tried
 - ``022-release-1.3-signoff.rst``: spare cells and the clock tree; the full sign-off of release 1.3, the spares' cost, clock and power against 1.2.1
 - ``023-release-1.3.rst``: the release run of release 1.3
+- ``024-metal-eco-zeroall.rst``: op ZEROALL in spare cells and metal on release 1.3: the RTL and bench, the start rebuilt from its commit, the patch, the routing steps and the masks each changed, the first sign-off
+- ``025-release-1.3.1-signoff.rst``: the full sign-off and record of release 1.3.1, the frozen check, figures against release 1.3
+- ``026-release-1.3.1.rst``: the release run of release 1.3.1
