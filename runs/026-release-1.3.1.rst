@@ -38,7 +38,8 @@ The release run then took 47 minutes on 8 jobs.
     SIGNOFF FAIL trf (not signed off): 29 passed; failed: rtl, drc;
     not applicable: antenna, levels, faults
 
-(The excerpt keeps the lines named here; the other 20 checks passed.)
+(The excerpt keeps the lines named here; the other 20 checks passed. Every
+check line is in ``runs/reports/026-release.txt``.)
 
 The release bars let no item stay open, so both ``tool:`` rows fail here, as
 in releases 1.2.1 and 1.3 (records 020 and 023): the M4.S.2 markers inside the
