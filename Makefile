@@ -1,13 +1,23 @@
 include tools/tools.mk
 
+# SPEED GRADE
+# trf runs at 1.4 GHz and is release 1.3.1's layout; trf-1500 runs at 1.5 GHz on the same RTL, outline and pins.
+# make GRADE=trf-1500 builds and checks the second in build/trf-1500.
+GRADE ?= trf
+GRADES = trf trf-1500
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
 DESIGN = trf
-BUILD = build/$(DESIGN)
+BUILD = build/$(GRADE)
+CONFIG = signoff/$(GRADE).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
-SDC_FUNC = constraints/trf_func.sdc
+SDC_FUNC = constraints/$(GRADE)_func.sdc
 SDC_SHIFT = constraints/trf_shift.sdc
+SDC_VIEWS = constraints/$(GRADE)_views.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/trf_common.sdc
 
 .DELETE_ON_ERROR:

@@ -9,7 +9,10 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_BUILD = $(BUILD)
 FLOW_STAGES = floorplan pdn pins scan spares gplace clone stitch dplace cts grt drt finish eco
-FLOW_SETTINGS = flow/settings.tcl
+# A grade's own settings, if it has any, are read after the common ones.
+GRADE ?= trf
+FLOW_GRADE_SETTINGS = $(wildcard flow/settings_$(GRADE).tcl)
+FLOW_SETTINGS = flow/settings.tcl $(FLOW_GRADE_SETTINGS)
 FINAL_DIR = $(FLOW_BUILD)/final
 
 # LAYOUT SOURCE
@@ -18,7 +21,12 @@ FINAL_DIR = $(FLOW_BUILD)/final
 # from its commit by eco/base.sh, with the change of ECO_PATCH, and the checks
 # of earlier stages read that build's databases (STAGE_BUILD). FINAL_STAGE = eco
 # runs every stage on this RTL instead.
+# Grade trf-1500 is placed and routed afresh, so every stage runs for it.
+ifeq ($(GRADE),trf)
 FINAL_STAGE ?= metal_eco
+else
+FINAL_STAGE ?= eco
+endif
 ECO_PATCH = eco/zeroall.tcl
 BASE_DIR = $(patsubst %/,%,$(dir $(BUILD)))/base
 BASE_BUILD = $(BASE_DIR)/source/build/$(DESIGN)
@@ -31,6 +39,8 @@ endif
 export FLOW_BUILD
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(SDC_FUNC)
+export FLOW_VIEWS_SDC = $(SDC_VIEWS)
+export FLOW_GRADE_SETTINGS
 
 ifndef stamp
 define stamp

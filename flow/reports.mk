@@ -37,3 +37,19 @@ $(CLOCK_TRACE): flow/clock_trace.tcl $(FLOW_SETTINGS) $(SDC_FUNC) constraints/$(
 
 .PHONY: clock-trace
 clock-trace: $(CLOCK_TRACE)
+
+# PATH CLASSES
+# Setup at SS by class of path on one stage's database (CLASS_STAGE, default
+# final): the worst path of each class split into launch, cells, wires, skew
+# and capture.
+CLASS_STAGE ?= final
+PATH_CLASSES = $(FLOW_BUILD)/$(CLASS_STAGE)/path_classes.rpt
+$(PATH_CLASSES): PNR_THREADS = $(CLOCK_REPORT_THREADS)
+$(PATH_CLASSES): flow/path_classes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/$(CLASS_STAGE)/$(DESIGN).odb
+	@rm -f $@
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_REPORT=$@ $(PNR) flow/path_classes.tcl > $(@D)/path_classes.log 2>&1 || \
+	  { tail -n 20 $(@D)/path_classes.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+.PHONY: path-classes
+path-classes: $(PATH_CLASSES)

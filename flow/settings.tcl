@@ -3,9 +3,12 @@ set design trf
 set build_dir build/trf
 set netlist build/trf/synth/trf.v
 set func_sdc constraints/trf_func.sdc
+set shift_sdc constraints/trf_shift.sdc
+set views_sdc constraints/trf_views.sdc
 if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
 if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
 if {[info exists ::env(FLOW_SDC)]} { set func_sdc $::env(FLOW_SDC) }
+if {[info exists ::env(FLOW_VIEWS_SDC)]} { set views_sdc $::env(FLOW_VIEWS_SDC) }
 
 set_thread_count 8
 
@@ -369,4 +372,10 @@ proc write_clock_report {path} {
     [format "%-20s %10.1f ps" "clock pin slew SS" $worst_slew] \
     [format "%-20s %10.1f ps" "least SRAM lead SS" [tcl::mathfunc::min {*}[dict get $leads slow]]] \
     [format "%-20s %10.1f ps" "least SRAM lead FF" [tcl::mathfunc::min {*}[dict get $leads fast]]]]
+}
+
+# SPEED GRADE
+# A grade other than trf reads its own settings after these (make GRADE=...).
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
 }

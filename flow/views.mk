@@ -8,7 +8,7 @@ FLOW_SETTINGS ?= flow/settings.tcl
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
 SDC_COMMON = constraints/$(DESIGN)_common.sdc
-SDC_VIEWS = constraints/$(DESIGN)_views.sdc
+SDC_VIEWS ?= constraints/$(DESIGN)_views.sdc
 
 VIEWS_DIR = $(FLOW_BUILD)/views
 VIEWS_THREADS = 4

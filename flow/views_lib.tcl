@@ -42,7 +42,7 @@ proc set_timing_derate {args} {
   }
 }
 try {
-  read_sdc constraints/${design}_views.sdc
+  read_sdc $views_sdc
 } finally {
   rename set_timing_derate {}
   rename views_set_timing_derate set_timing_derate

@@ -20,7 +20,7 @@ read_spef [stage_dir final]/$design.spef
 # arrival at SS, so the written file stands alone, without the common
 # constraints or the helper that picks that register.
 set mode $::env(VIEW_MODE)
-read_sdc constraints/${design}_$mode.sdc
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 puts [format "%s: setup slack %.1f ps, hold slack %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
 set sdc_file [stage_dir views]/${design}_$mode.sdc
 write_sdc $sdc_file

@@ -1,0 +1,91 @@
+name = "trf-1500"
+include = "signoff/trf-1500.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/trf-1500/synth/trf.v"
+def = "build/trf-1500/final/trf.def"
+gds = "build/trf-1500/final/trf.gds"
+
+# The 1.5 GHz grade is placed and routed afresh from the RTL of the 1.4 GHz
+# grade, on the same outline with the same pins in the same order.
+[frozen]
+start = "build/trf/final/trf.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "A core takes either speed grade in the same slot of its floorplan, so trf-1500 keeps the outline, the pins' shapes and the pin order of trf's release 1.3.1 layout."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trf-1500_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trf_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL leaves scan_in unread and ties scan_out low. The flops are swapped for scan flops and stitched into chains after placement."
+
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 15.320, 5.205], ["M9", 15.320, 7.205], ["M9", 15.320, 9.205], ["M9", 15.320, 11.205], ["M9", 15.320, 13.205], ["M9", 15.320, 15.205], ["M9", 15.320, 17.205], ["M9", 15.320, 19.205], ["M9", 15.320, 21.205],
+  ["M9", 15.320, 55.205], ["M9", 15.320, 57.205], ["M9", 15.320, 59.205], ["M9", 15.320, 61.205], ["M9", 15.320, 63.205], ["M9", 15.320, 65.205], ["M9", 15.320, 67.205], ["M9", 15.320, 69.205], ["M9", 15.320, 71.205],
+  ["M9", 65.320, 5.205], ["M9", 65.320, 7.205], ["M9", 65.320, 9.205], ["M9", 65.320, 11.205], ["M9", 65.320, 13.205], ["M9", 65.320, 15.205], ["M9", 65.320, 17.205], ["M9", 65.320, 19.205], ["M9", 65.320, 21.205],
+  ["M9", 65.320, 55.205], ["M9", 65.320, 57.205], ["M9", 65.320, 59.205], ["M9", 65.320, 61.205], ["M9", 65.320, 63.205], ["M9", 65.320, 65.205], ["M9", 65.320, 67.205], ["M9", 65.320, 69.205], ["M9", 65.320, 71.205],
+  ["M9", 115.320, 5.205], ["M9", 115.320, 7.205], ["M9", 115.320, 9.205], ["M9", 115.320, 11.205], ["M9", 115.320, 13.205], ["M9", 115.320, 15.205], ["M9", 115.320, 17.205], ["M9", 115.320, 19.205], ["M9", 115.320, 21.205],
+  ["M9", 115.320, 55.205], ["M9", 115.320, 57.205], ["M9", 115.320, 59.205], ["M9", 115.320, 61.205], ["M9", 115.320, 63.205], ["M9", 115.320, 65.205], ["M9", 115.320, 67.205], ["M9", 115.320, 69.205], ["M9", 115.320, 71.205],
+  ["M9", 165.320, 5.205], ["M9", 165.320, 7.205], ["M9", 165.320, 9.205], ["M9", 165.320, 11.205], ["M9", 165.320, 13.205], ["M9", 165.320, 15.205], ["M9", 165.320, 17.205], ["M9", 165.320, 19.205], ["M9", 165.320, 21.205],
+  ["M9", 165.320, 55.205], ["M9", 165.320, 57.205], ["M9", 165.320, 59.205], ["M9", 165.320, 61.205], ["M9", 165.320, 63.205], ["M9", 165.320, 65.205], ["M9", 165.320, 67.205], ["M9", 165.320, 69.205], ["M9", 165.320, 71.205],
+  ["M9", 215.320, 5.205], ["M9", 215.320, 7.205], ["M9", 215.320, 9.205], ["M9", 215.320, 11.205], ["M9", 215.320, 13.205], ["M9", 215.320, 15.205], ["M9", 215.320, 17.205], ["M9", 215.320, 19.205], ["M9", 215.320, 21.205],
+  ["M9", 215.320, 55.205], ["M9", 215.320, 57.205], ["M9", 215.320, 59.205], ["M9", 215.320, 61.205], ["M9", 215.320, 63.205], ["M9", 215.320, 65.205], ["M9", 215.320, 67.205], ["M9", 215.320, 69.205], ["M9", 215.320, 71.205],
+  ["M9", 265.320, 5.205], ["M9", 265.320, 7.205], ["M9", 265.320, 9.205], ["M9", 265.320, 11.205], ["M9", 265.320, 13.205], ["M9", 265.320, 15.205], ["M9", 265.320, 17.205], ["M9", 265.320, 19.205], ["M9", 265.320, 21.205],
+  ["M9", 265.320, 55.205], ["M9", 265.320, 57.205], ["M9", 265.320, 59.205], ["M9", 265.320, 61.205], ["M9", 265.320, 63.205], ["M9", 265.320, 65.205], ["M9", 265.320, 67.205], ["M9", 265.320, 69.205], ["M9", 265.320, 71.205],
+]
+sources.VSS = [
+  ["M9", 40.320, 5.205], ["M9", 40.320, 7.205], ["M9", 40.320, 9.205], ["M9", 40.320, 11.205], ["M9", 40.320, 13.205], ["M9", 40.320, 15.205], ["M9", 40.320, 17.205], ["M9", 40.320, 19.205], ["M9", 40.320, 21.205],
+  ["M9", 40.320, 55.205], ["M9", 40.320, 57.205], ["M9", 40.320, 59.205], ["M9", 40.320, 61.205], ["M9", 40.320, 63.205], ["M9", 40.320, 65.205], ["M9", 40.320, 67.205], ["M9", 40.320, 69.205], ["M9", 40.320, 71.205],
+  ["M9", 90.320, 5.205], ["M9", 90.320, 7.205], ["M9", 90.320, 9.205], ["M9", 90.320, 11.205], ["M9", 90.320, 13.205], ["M9", 90.320, 15.205], ["M9", 90.320, 17.205], ["M9", 90.320, 19.205], ["M9", 90.320, 21.205],
+  ["M9", 90.320, 55.205], ["M9", 90.320, 57.205], ["M9", 90.320, 59.205], ["M9", 90.320, 61.205], ["M9", 90.320, 63.205], ["M9", 90.320, 65.205], ["M9", 90.320, 67.205], ["M9", 90.320, 69.205], ["M9", 90.320, 71.205],
+  ["M9", 140.320, 5.205], ["M9", 140.320, 7.205], ["M9", 140.320, 9.205], ["M9", 140.320, 11.205], ["M9", 140.320, 13.205], ["M9", 140.320, 15.205], ["M9", 140.320, 17.205], ["M9", 140.320, 19.205], ["M9", 140.320, 21.205],
+  ["M9", 140.320, 55.205], ["M9", 140.320, 57.205], ["M9", 140.320, 59.205], ["M9", 140.320, 61.205], ["M9", 140.320, 63.205], ["M9", 140.320, 65.205], ["M9", 140.320, 67.205], ["M9", 140.320, 69.205], ["M9", 140.320, 71.205],
+  ["M9", 190.320, 5.205], ["M9", 190.320, 7.205], ["M9", 190.320, 9.205], ["M9", 190.320, 11.205], ["M9", 190.320, 13.205], ["M9", 190.320, 15.205], ["M9", 190.320, 17.205], ["M9", 190.320, 19.205], ["M9", 190.320, 21.205],
+  ["M9", 190.320, 55.205], ["M9", 190.320, 57.205], ["M9", 190.320, 59.205], ["M9", 190.320, 61.205], ["M9", 190.320, 63.205], ["M9", 190.320, 65.205], ["M9", 190.320, 67.205], ["M9", 190.320, 69.205], ["M9", 190.320, 71.205],
+  ["M9", 240.320, 5.205], ["M9", 240.320, 7.205], ["M9", 240.320, 9.205], ["M9", 240.320, 11.205], ["M9", 240.320, 13.205], ["M9", 240.320, 15.205], ["M9", 240.320, 17.205], ["M9", 240.320, 19.205], ["M9", 240.320, 21.205],
+  ["M9", 240.320, 55.205], ["M9", 240.320, 57.205], ["M9", 240.320, 59.205], ["M9", 240.320, 61.205], ["M9", 240.320, 63.205], ["M9", 240.320, 65.205], ["M9", 240.320, 67.205], ["M9", 240.320, 69.205], ["M9", 240.320, 71.205],
+  ["M9", 290.320, 5.205], ["M9", 290.320, 7.205], ["M9", 290.320, 9.205], ["M9", 290.320, 11.205], ["M9", 290.320, 13.205], ["M9", 290.320, 15.205], ["M9", 290.320, 17.205], ["M9", 290.320, 19.205], ["M9", 290.320, 21.205],
+  ["M9", 290.320, 55.205], ["M9", 290.320, 57.205], ["M9", 290.320, 59.205], ["M9", 290.320, 61.205], ["M9", 290.320, 63.205], ["M9", 290.320, 65.205], ["M9", 290.320, 67.205], ["M9", 290.320, 69.205], ["M9", 290.320, 71.205],
+]
+
+[[allow]]
+what = "constant_output"
+names = ["cache_req_addr[0]", "cache_req_addr[1]", "cache_req_addr[2]", "cache_req_addr[3]", "cache_req_addr[4]", "cache_req_addr[5]"]
+reason = "Line requests carry the byte address of a 64-byte line, so bits 5 to 0 are zero by the interface specification."
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[7]", "op_data[11]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]"]
+reason = "Bits of the op word that no op format names are ignored by the interface specification (section Ops)."
+
+[[rebuilt]]
+committed = "views/trf-1500/trf.lef"
+built = "build/trf-1500/views/trf.lef"
+
+[[rebuilt]]
+committed = "views/trf-1500/pin_order.txt"
+built = "build/trf-1500/views/pin_order.txt"
+
+[[rebuilt]]
+committed = "views/trf-1500/trf_*.lib"
+built = "build/trf-1500/views/trf_*.lib"
+
+[[rebuilt]]
+committed = "views/trf-1500/trf_*.sdc"
+built = "build/trf-1500/views/trf_*.sdc"
