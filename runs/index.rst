@@ -30,6 +30,7 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 016 gated RTL (--only)            ab3b48a+    +14.2    0        +10.1     0         n/a     11,404
 017 full sign-off, clean clone    a021cf7     +14.2    0        +10.1     0         0       11,404
 018 release run, clean clone      306f4fb     +14.2    0        +10.1     0         0       11,404
+027 trf-1500 at 666 ps, ECO      20ef783     -9.3     -155     +7.5      0         n/a     11,736
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -72,3 +73,4 @@ Records
 - ``024-metal-eco-zeroall.rst``: op ZEROALL in spare cells and metal on release 1.3: the RTL and bench, the start rebuilt from its commit, the patch, the routing steps and the masks each changed, the first sign-off
 - ``025-release-1.3.1-signoff.rst``: the full sign-off and record of release 1.3.1, the frozen check, figures against release 1.3
 - ``026-release-1.3.1.rst``: the release run of release 1.3.1
+- ``027-trf-1500-measure.rst``: grade trf-1500, release 1.3.1's design and flow at 0.666 ns: setup by stage and by class of path, and what can close each class
