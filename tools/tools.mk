@@ -19,7 +19,7 @@ SIM_CHECK = poppy sim --threads 1 --build-threads 4
 EQUIV = eqcheck
 EQUIV_THREADS = 4
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS = $(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
 
 # Taps and fillers carry no logic and have no Liberty.
