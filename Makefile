@@ -11,6 +11,7 @@ endif
 DESIGN = trf
 BUILD = build/$(GRADE)
 CONFIG = signoff/$(GRADE).toml
+COMMITTED_VIEWS = $(if $(filter trf,$(GRADE)),views,views/$(GRADE))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
@@ -21,7 +22,7 @@ SDC_VIEWS = constraints/$(GRADE)_views.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/trf_common.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth equiv bench fp32 early signoff clean FORCE
+.PHONY: all test synth equiv bench fp32 early signoff signoff-grade clean FORCE
 
 all: synth
 
@@ -115,20 +116,40 @@ fp32:
 
 # SIGN-OFF
 early: $(SYNTH_NETLIST)
-	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST)
 
-# From a clean checkout: every stage to GDS with the ECO, the hand-off views, the sign-off command, then the own
-# checks on the final database, the views and the sign-off deck's report, and their bad inputs. The own checks run
-# even when sign-off fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# From a clean checkout, both grades one after the other: every stage to GDS with the ECO, the hand-off views, the
+# sign-off command, then the own checks on the final database, the views and the sign-off deck's report, and their
+# bad inputs. The own checks run even when sign-off fails. SIGNOFF_FLAGS=--record writes each run's figures to
+# runs/signoff.csv. make GRADE=... signoff-grade does one grade; trf-1500's needs trf's layout and views, which its
+# frozen check and the grade comparison read.
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS =
-signoff: synth route views clock-report clock-trace
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+signoff:
+	status=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; exit $$status
+
+GRADE_NEEDS_trf-1500 = grade-reference
+GRADE_CHECKS_trf = metal-eco-bad eco-report
+GRADE_CHECKS_trf-1500 = grades-check grades-check-bad
+signoff-grade: $(GRADE_NEEDS_$(GRADE)) synth route views clock-report clock-trace
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) -k views-check drc-sram-check outline-check spare-report || status=1; \
 	$(MAKE) -k checks-bad floorplan-check flow-check views-check-bad drc-sram-check-bad outline-check-bad \
-	  spare-report-bad metal-eco-bad eco-report || status=1; \
+	  spare-report-bad $(GRADE_CHECKS_$(GRADE)) || status=1; \
 	exit $$status
+
+# GRADES
+# trf-1500 drops into trf's slot: its LEF and pin order must give trf's footprint, pins and pin order.
+.PHONY: grade-reference grades-check grades-check-bad
+grade-reference:
+	$(MAKE) GRADE=trf route views
+
+grades-check:
+	python3 tests/views/grades.py views/trf.lef views/pin_order.txt $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/pin_order.txt
+
+grades-check-bad:
+	CHECK_WORK=$(BUILD)/checks/grades_bad tests/views/grades_bad.sh $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/pin_order.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+swap_port_gates_to_slvt
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
@@ -344,6 +345,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 repair_timing -setup
+swap_to_slvt
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
@@ -352,6 +354,7 @@ if {[align_port_registers 1] > 0} {
   estimate_parasitics -placement
   read_constraints
   repair_timing -setup
+  swap_to_slvt
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 }

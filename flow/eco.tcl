@@ -57,6 +57,7 @@ if {$work} {
   }
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
+  swap_to_slvt $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # PLACEMENT OF NEW AND RESIZED CELLS

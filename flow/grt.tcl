@@ -25,6 +25,7 @@ if {$antenna_count > 0} {
 # TIMING REPAIR
 global_route -start_incremental
 repair_timing -setup
+swap_to_slvt
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -164,6 +164,98 @@ set eco_setup_margin 10         ;# ps kept by the ECO for the new wires of touch
 set eco_hold_margin 11          ;# ps, the repairs' 10 and 1 for the extraction
 set eco_route_layers M2-M3       ;# new nets of a metal-only change, so that it touches few masks
 
+# Swap to SLVT. A grade that may use SLVT sets the setup slack in ps up to
+# which paths that still miss after a setup repair get SLVT cells of the same
+# footprint, so the cells keep their place and wires. On each such path the
+# slowest cells are swapped first, until the gain expected of them covers the
+# miss, and the paths are timed again for the next round. Only the data
+# path's logic and flops are swapped, never a clock gate, a cell of the clock
+# tree, a spare or a macro, and no repair may pick an SLVT cell itself.
+set slvt_swap_margin {}
+set slvt_swap_rounds 8
+set slvt_gain {R 0.30 L 0.15}   ;# share of a cell's delay expected back as SLVT
+# A clock gate whose enable comes from an input port takes its setup time
+# out of the port's budget, and an RVT gate needs 57 ps of it at SS against
+# 34 ps for SLVT. Such gates become SLVT before the tree is built, so that
+# the tree balances their branches with the faster gate.
+proc swap_port_gates_to_slvt {} {
+  if {$::slvt_swap_margin eq {}} return
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "ENA"} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} $master_name -> stem]} continue
+    $inst swapMaster [$db findMaster ${stem}SL]
+    lappend swapped [$inst getName]
+  }
+  puts "[llength $swapped] clock gates with enables from input ports swapped to SLVT: [lsort $swapped]"
+}
+
+proc swap_to_slvt {{margin {}}} {
+  if {$::slvt_swap_margin eq {}} return
+  if {$margin eq {}} {
+    set margin $::slvt_swap_margin
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 1} {$round <= $::slvt_swap_rounds} {incr round} {
+    set swapped 0
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    foreach path_end $ends {
+      set points [get_property $path_end points]
+
+      # Cells of the path with their delays
+      set cells {}
+      set first [lindex $points 0]
+      set start [get_property $first pin]
+      if {![get_property $start is_port]} {
+        set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
+        if {[llength $clock_pin] == 1} {
+          lappend cells [list [get_full_name [$start instance]] \
+            [expr {[get_property $first arrival] - [get_property $clock_pin arrival_max_rise]}]]
+        }
+      }
+      set previous [get_property $first arrival]
+      foreach point [lrange $points 1 end] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          lappend cells [list [get_full_name [$pin instance]] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+      }
+
+      # Slowest first, until the miss is covered
+      set needed [expr {$margin - 1e12 * [$path_end slack]}]
+      foreach cell [lsort -real -decreasing -index 1 $cells] {
+        if {$needed <= 0} break
+        lassign $cell name delay
+        set inst [$block findInst $name]
+        set master_name [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_SL $master_name]} {
+          continue
+        }
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem flavor]} continue
+        if {[string match ICG* $master_name] || [string match $::spare_prefix* $name] || [$inst isDoNotTouch]} continue
+        set master [$db findMaster ${stem}SL]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        set needed [expr {$needed - $delay * [dict get $::slvt_gain $flavor]}]
+        incr swapped
+      }
+    }
+    set total [expr {$total + $swapped}]
+    puts [format "SLVT swap round %d: %d paths under %.1f ps, %d cells swapped, setup %.1f ps" $round [llength $ends] \
+      $margin $swapped [worst_slack -max]]
+    if {$swapped == 0} break
+  }
+  return $total
+}
+
 # GLOBAL ROUTE
 # Share of each layer's tracks kept back from the global router. The M7
 # straps take about 15% of that layer, which the router does not see, and

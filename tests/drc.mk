@@ -1,7 +1,8 @@
 # SETTINGS
 BUILD ?= build/trf
 DESIGN ?= trf
-DRC_REPORT ?= build/signoff/$(DESIGN)/drc/violations.txt
+GRADE ?= trf
+DRC_REPORT ?= build/signoff/$(GRADE)/drc/violations.txt
 DRC_DEF = $(BUILD)/final/$(DESIGN).def
 SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 DRC_CHECK_DIR ?= $(BUILD)/checks

@@ -1,10 +1,11 @@
 # SETTINGS
 BUILD ?= build/trf
 DESIGN ?= trf
+GRADE ?= trf
 POWER_DIR ?= $(BUILD)/power
 POWER_SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 POWER_FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(GRADE)
 
 POWER_BAD_NAMES = gating units vt-mix
 

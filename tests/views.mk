@@ -1,11 +1,13 @@
 # SETTINGS
 BUILD ?= build/trf
 DESIGN ?= trf
+GRADE ?= trf
 VIEWS_CHECK_VIEWS ?= $(BUILD)/views
 VIEWS_CHECK_FINAL ?= $(BUILD)/final
 VIEWS_CHECK_DIR ?= $(BUILD)/checks/views
-VIEWS_CHECK_ORDER ?= views/pin_order.txt
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+VIEWS_CHECK_ORDER ?= $(COMMITTED_VIEWS)/pin_order.txt
+COMMITTED_VIEWS ?= views
+SIGNOFF_REPORT ?= build/signoff/$(GRADE)/report.json
 
 VIEWS_CHECK_NAMES = lef liberty-SS liberty-FF sdc-func sdc-shift netlist
 VIEWS_CHECK_BAD_NAMES = lef liberty sdc netlist
