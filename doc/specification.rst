@@ -664,6 +664,46 @@ like the rest.
 - Shape masks. Registers that hold ``colsb`` and feed a 64-byte compare span
   the length in the same way.
 
+Speed grade trf-1500
+--------------------
+
+The 1.5 GHz grade, ``trf-1500``, is a second layout of the same RTL at 666 ps,
+with the outline, pins, pin order, SRAM places, supply grid, scan chains,
+clock gating and spare cells of ``trf``. Its port budgets are the same in
+picoseconds, so the op port keeps 256 ps inside the block after the
+uncertainty and the cache port 346 ps. ``make GRADE=trf-1500`` runs every
+stage of the flow for it in ``build/trf-1500``, with
+``constraints/trf-1500_func.sdc`` and ``flow/settings_trf-1500.tcl`` read
+after the common settings. Synthesis, placement, cloning, the clock tree,
+repair, routing and the ECO stage run as for ``trf``.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Synthesis and every repair use RVT and LVT cells only, as for ``trf``. SLVT
+cells are allowed on the 1.5 GHz grade in two places, and only there:
+
+- Clock gates whose enable comes from an input port. The gating check of
+  such a gate takes its setup time out of the port's budget, 57 ps for an
+  RVT gate at SS against 34 ps for SLVT, and the gate's clock pin arrives
+  earlier than the registers' mean, from which the budget counts. These
+  gates (the eight response slices', the store port bank's and the op
+  port's) become SLVT in the clock tree stage before the tree is built, so
+  that the tree balances their branches with the faster gate.
+- Cells of paths that still miss after a setup repair. After each setup
+  repair from the clock tree on (``swap_to_slvt`` in the clock tree, global
+  route and ECO stages), every endpoint under the grade's margin (5 ps, and
+  the ECO's 10 ps in that stage) has its worst path's cells swapped to the
+  SLVT cell of the same footprint, slowest cell first, until the gain
+  expected of them (30% of an RVT cell's delay, 15% of an LVT cell's) covers
+  the miss. The paths are timed again and the step repeats for what still
+  misses. Cells keep their places and wires. Clock gates, tree cells, spare
+  cells and macros are never swapped.
+
+The SLVT share is limited to 25% of the final netlist's cells (``make
+check-slvt``). A cell on a path that meets the margin keeps its threshold,
+so the share follows the paths that need SLVT.
+
 Sizes and margins
 -----------------
 

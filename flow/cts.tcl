@@ -29,8 +29,9 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 swap_port_gates_to_slvt
 estimate_parasitics -placement
+set buffer_distance [expr {$clock_buffer_distance eq {} ? {} : [list -distance_between_buffers $clock_buffer_distance]}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$buffer_distance
 
 # PORT BUFFER
 # The root buffer is the port's only load. It moves next to the clock pin,

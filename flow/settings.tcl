@@ -152,6 +152,7 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_cluster_size 32           ;# registers a leaf buffer may drive; 32 gave 3 ps less spread than 24
 set clock_cluster_diameter 40
+set clock_buffer_distance {}        ;# um between the tree's cells on long branches, empty for the builder's own
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
 set sram_tap_reach 30.0         ;# um from an SRAM clock pin to the tree nets that its buffer takes first

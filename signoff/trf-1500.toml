@@ -35,6 +35,7 @@ reason = "The RTL leaves scan_in unread and ties scan_out low. The flops are swa
 
 [power]
 mode = "func"
+workload = "test=workload +period_ns=0.666"
 sources.VDD = [
   ["M9", 15.320, 5.205], ["M9", 15.320, 7.205], ["M9", 15.320, 9.205], ["M9", 15.320, 11.205], ["M9", 15.320, 13.205], ["M9", 15.320, 15.205], ["M9", 15.320, 17.205], ["M9", 15.320, 19.205], ["M9", 15.320, 21.205],
   ["M9", 15.320, 55.205], ["M9", 15.320, 57.205], ["M9", 15.320, 59.205], ["M9", 15.320, 61.205], ["M9", 15.320, 63.205], ["M9", 15.320, 65.205], ["M9", 15.320, 67.205], ["M9", 15.320, 69.205], ["M9", 15.320, 71.205],

@@ -69,6 +69,7 @@ if missing:
 # SUMS
 units = {}
 kinds = {}
+flavors = {}
 unnamed = {}
 for instance, (cell, values) in power.items():
     if instance in netlist.cells:
@@ -88,6 +89,9 @@ for instance, (cell, values) in power.items():
     if row == "clock tree":
         kind = "clock network"
     add(kinds, kind, values)
+    flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+    if kind != "physical":
+        add(flavors, {"R": "RVT", "L": "LVT", "SL": "SLVT"}[flavor.group(1)] if flavor else "macro", values)
 
 # The table leaves out the fixed power.macro_mw of each SRAM, which sign-off adds
 # to its macro and total figures, so those read 16 x 1.5 mW lower here.
@@ -115,6 +119,13 @@ print()
 # BY KIND
 print_table(["kind"] + headers[1:], [line(kind, kinds[kind]) for kind in KIND_ORDER if kind in kinds]
             + [line("total", total)])
+print()
+
+# BY THRESHOLD
+# Standard cells by Vt, fill and taps left out. Leakage at the power corner.
+print_table(["Vt", "instances", "total mW", "leakage uW", "leakage share"], [
+    [flavor, flavors[flavor][0], "%.3f" % (1e3 * flavors[flavor][4]), "%.2f" % (1e6 * flavors[flavor][3]),
+     "%.1f%%" % (100.0 * flavors[flavor][3] / total[3])] for flavor in ("RVT", "LVT", "SLVT", "macro") if flavor in flavors])
 print()
 
 # CELLS WITHOUT A UNIT NAME
