@@ -687,8 +687,9 @@ cells are allowed on the 1.5 GHz grade in two places, and only there:
   such a gate takes its setup time out of the port's budget, 57 ps for an
   RVT gate at SS against 34 ps for SLVT, and the gate's clock pin arrives
   earlier than the registers' mean, from which the budget counts. These
-  gates (the eight response slices', the store port bank's and the op
-  port's) become SLVT in the clock tree stage before the tree is built, so
+  19 gates (those of the eight response slices and the eight store port
+  slices, the store port's meta gate, the load request gate and the op port
+  gate) become SLVT in the clock tree stage before the tree is built, so
   that the tree balances their branches with the faster gate.
 - Cells of paths that still miss after a setup repair. After each setup
   repair from the clock tree on (``swap_to_slvt`` in the clock tree, global
