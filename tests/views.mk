@@ -12,7 +12,7 @@ SIGNOFF_REPORT ?= build/signoff/$(GRADE)/report.json
 VIEWS_CHECK_NAMES = lef liberty-SS liberty-FF sdc-func sdc-shift netlist
 VIEWS_CHECK_BAD_NAMES = lef liberty sdc netlist
 VIEWS_CHECK_ENV = DESIGN=$(DESIGN) PNR="$(PNR)" VIEWS_DIR=$(VIEWS_CHECK_VIEWS) VIEWS_FINAL=$(VIEWS_CHECK_FINAL) \
-  SIGNOFF_REPORT=$(SIGNOFF_REPORT)
+  SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEWS_LIMITS=signoff/$(GRADE).limits.toml
 
 .PHONY: views-check views-check-bad $(addprefix views-check-,$(VIEWS_CHECK_NAMES)) \
   $(addprefix views-check-bad-,$(VIEWS_CHECK_BAD_NAMES))

@@ -17,7 +17,7 @@ if {[info exists ::env(VIEWS_SDC)]} {
 # The committed constraints stand beside the delivered ones as they were
 # read when the views were written, behind the built clock tree.
 if {[info exists ::env(VIEWS_COMMITTED)]} {
-  set sdc_file constraints/${design}_$mode.sdc
+  set sdc_file [dict get [list func $func_sdc shift $shift_sdc] $mode]
   set ::clock_tree_built 1
 }
 
