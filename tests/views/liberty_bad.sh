@@ -26,32 +26,45 @@ expect_failure() {
 }
 
 # SCALED ARC
-# The setup arcs of op_valid grow by half in a copy of the SS model.
+# The setup arcs of every op input grow by half in a copy of the SS model.
 rm -rf "$work/scaled_arc" && mkdir -p "$work/scaled_arc"
 cp "$views/$design.lef" "$work/scaled_arc/"
 if ! python3 - "$views/${design}_SS.lib" "$work/scaled_arc/${design}_SS.lib" <<'PY'
 import re, sys
 source, copy = sys.argv[1:]
 text = open(source).read()
-start = text.find('pin("op_valid")')
-if start < 0:
-    sys.exit("no pin op_valid in %s" % source)
-depth, end = 0, text.index("{", start)
-for end in range(end, len(text)):
-    depth += {"{": 1, "}": -1}.get(text[end], 0)
-    if depth == 0:
-        break
-pin = text[start:end]
 
 def scale(group):
     if "setup_rising" not in group.group(0):
         return group.group(0)
     return re.sub(r"-?\d+\.?\d*(?=[,\"])", lambda number: "%.2f" % (1.5 * float(number.group(0))), group.group(0))
 
-scaled = re.sub(r"timing\(\) \{.*?\n      \}\n", scale, pin, flags=re.S)
-if scaled == pin:
-    sys.exit("no setup arc of op_valid in %s" % source)
-open(copy, "w").write(text[:start] + scaled + text[end:])
+# Every op input's setup arcs, so that the class's worst path moves whichever
+# pin it is.
+pieces = []
+position = 0
+count = 0
+for match in re.finditer(r'pin\("op_[^"]*"\)', text):
+    start = match.start()
+    if start < position:
+        continue
+    depth, end = 0, text.index("{", start)
+    for end in range(end, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    pin = text[start:end]
+    if "direction : input" not in pin:
+        continue
+    scaled = re.sub(r"timing\(\) \{.*?\n      \}\n", scale, pin, flags=re.S)
+    if scaled != pin:
+        count += 1
+    pieces.append(text[position:start] + scaled)
+    position = end
+if count == 0:
+    sys.exit("no setup arc of an op input in %s" % source)
+pieces.append(text[position:])
+open(copy, "w").write("".join(pieces))
 PY
 then
     echo "bad input scaled_arc: could not be made"

@@ -43,7 +43,12 @@ expect_failure misspelt_port "^read_sdc: .*op_dta"
 
 # SHORT PERIOD
 # The clock is 14 ps faster than the committed constraints give.
-edit_copy short_period '-period 714.0000' '-period 700.0000'
+period=$(grep -o -m 1 -- '-period [0-9.]*' "$views/${design}_func.sdc" | cut -d' ' -f2)
+if [ -z "$period" ]; then
+    echo "bad input short_period: no clock period in $views/${design}_func.sdc"
+    exit 1
+fi
+edit_copy short_period "-period $period" "-period $(awk -v period="$period" 'BEGIN { printf "%.4f", period - 14 }')"
 expect_failure short_period "^CHECK views_sdc_func_committed 14\.0 1 FAIL"
 
 # BUDGET WITHOUT REFERENCE
