@@ -8,8 +8,11 @@ is 305.64 by 76.41 um, four times longer than deep, and is frozen with the
 RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
-The figures below are those of release 1.3.1, which is release 1.3's
-layout with a change in metal (section Metal-only change of release 1.3.1).
+The block comes in two speed grades with one footprint (section Speed
+grades). Except where that section gives the 1.5 GHz grade's, the figures
+below are those of release 1.3.1, the 1.4 GHz grade ``trf``, which is
+release 1.3's layout with a change in metal (section Metal-only change of
+release 1.3.1).
 They come from the layout of commit 3498381, which the full sign-off of run
 025 measured, and where a figure names run 022, release 1.3's, run 025 read
 the same. Each names the run or the report it is read from.
@@ -36,6 +39,65 @@ SRAM model            Behaviour of ``fakeregfile_128x64`` with its LEF pins     
 
 The kit's behavioural model of the SRAM names its pins differently from its
 LEF, so a simulation of the netlist needs the model delivered with the block.
+
+Speed grades
+------------
+
+The block comes in two speed grades with one footprint. A core takes
+either in the same slot of its floorplan without change.
+
+============== ========= ======================= ============================== ======================
+Grade          Clock     Release, commit         Views                          Sign-off run
+============== ========= ======================= ============================== ======================
+``trf``        1.4 GHz   1.3.1, 96accb1          ``views/``                     025, release run 026
+``trf-1500``   1.5 GHz   2.0, 376d341            ``views/trf-1500/``            029, release run 030
+============== ========= ======================= ============================== ======================
+
+Both grades are the same RTL, the same outline (305.64 by 76.41 um), the
+same pins with the same shapes on the same edges in the same order, the
+same SRAM places, supply grid, scan chains and spare cells. The macro name
+in both LEFs is ``trf``. ``make GRADE=trf-1500 grades-check`` compares the
+1.5 GHz grade's LEF and pin order with ``views/trf.lef`` and
+``views/pin_order.txt``: footprint, every pin's direction, use and shapes,
+and the pin order must be equal, and only the obstructions may differ.
+Sign-off's frozen check of ``trf-1500`` holds its pins, pin order and
+outline to trf's final DEF.
+
+The views of the 1.5 GHz grade are built by ``make GRADE=trf-1500 views``
+into ``build/trf-1500/views``, with the same file names as trf's. The LEF and
+pin order are equal to trf's. The Liberty models, the SDC and the SPEF are
+those of the faster layout and must not be mixed with trf's: a chip that
+bins its cores loads the views of the grade it closes at. The SDC of
+``trf-1500`` differs from trf's only in the period (666 ps), and its port
+budgets are the same in picoseconds, so a neighbour closed against trf's
+budgets needs no change.
+
+The figures of the 1.5 GHz grade that differ from trf's, from run 029. The
+clock figures come from ``make GRADE=trf-1500 clock-report``
+(``build/trf-1500/views/clock_SS.rpt`` and ``clock_FF.rpt``), measured as for
+trf in the section Clock, without derates, in ps.
+
+======================================= ================ ================
+Figure                                  trf              trf-1500
+======================================= ================ ================
+Clock period, functional                714 ps           666 ps
+Register insertion delay at SS, late    277.7 to 330.1   277.2 to 332.8
+Mean register insertion at SS, late     300.8            297.1
+Register insertion delay at FF, late    166.1 to 207.3   163.6 to 210.1
+Port registers from the mean, func      16.6 ps          18.4 ps
+Setup slack SS, hold slack FF           +12.9, +9.6 ps   +14.1, +9.7 ps
+Power on the workload                   183.8 mW         195.2 mW
+Logic leakage, typical                  28.2 uW          30.6 uW
+Static drop, VDD and VSS                2.52%, 2.26%     2.67%, 2.61%
+SLVT cells                              0                19 (0.03%)
+======================================= ================ ================
+
+A core whose tree drives either grade can keep one clock latency for the
+slot: the two grades' mean register insertion delays at SS lie within 4 ps
+of each other. The faster grade's 19 SLVT cells are the clock gates of the
+port banks whose enables come from input ports, which take their setup time
+out of the port budgets; its logic leaks 2.4 uW more than trf's. Its drop
+stays within the block's 3% share at its own power, with the same bumps.
 
 Clock
 -----
@@ -417,6 +479,9 @@ again, because it does not pair the layout's copies of registers that load
 on a clock gate, and its row is back (records 019, 022 and 025); the release
 runs of 1.2.1, 1.3 and 1.3.1 fail on both rows (records 020, 023 and 026).
 Both stand in ``signoff/pending``, each with an own check in its place.
+Release 2.0's 1.5 GHz grade has the same two rows of its own, with their
+causes read again on its layout (run 029), and its release run is recorded
+in record 030.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
@@ -427,7 +492,18 @@ Item                             Figure                                         
 ``trf:rtl``                      447 register copies unpaired, 5,712 next       Use ``make equiv``'s proof of the final
                                  states reported as differing; the ungated      netlist against the RTL (both jobs), or an
                                  RTL passes 7 of 7 on the same flow             equivalence tool that pairs register copies
+``trf-1500:drc:rule/M4.S.2``     230 markers inside the SRAM's abstract (run    As for trf
+                                 029), the same pin and stripe pairs
+``trf-1500:rtl``                 452 registers unpaired (trf's 447 copies and   Use ``make GRADE=trf-1500 equiv``'s proof, as
+                                 the four ``array_b_row`` port registers),      for trf
+                                 5,746 next states reported as differing
 ================================ ============================================== ==============================================
+
+The 1.5 GHz grade also misses two of the project's own clock aims, which no
+limit sets: its registers spread over 56.0 ps at SS against 40 ps, and its
+port registers lie 37.6 ps from the mean in shift against 30 ps. The latest
+registers are the read address copies of every slice (record 028). The
+spread lies inside the block and is covered by its own sign-off timing.
 
 Apart from this, the kit's DRC deck reported 57,345 markers in 13 rules that
 stock blocks of the kit also break (runs 022 and 025), on the 50 of 248 windows that it

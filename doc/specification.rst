@@ -705,6 +705,16 @@ The SLVT share is limited to 25% of the final netlist's cells (``make
 check-slvt``). A cell on a path that meets the margin keeps its threshold,
 so the share follows the paths that need SLVT.
 
+Clock tree
+~~~~~~~~~~
+
+The grade's tree puts a repeater at least every 80 um on long branches
+(``clock_buffer_distance``). Routed, the branches of the read address and
+write-back valid gates, whose registers span 100 to 140 um, come out slower
+than the builder's estimate and set the registers' spread. The repeaters
+cost trf's accumulate stages their balance (record 021), but this grade's
+stages lie within 40 ps of each other, so it keeps them.
+
 Sizes and margins
 -----------------
 

@@ -31,6 +31,10 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 017 full sign-off, clean clone    a021cf7     +14.2    0        +10.1     0         0       11,404
 018 release run, clean clone      306f4fb     +14.2    0        +10.1     0         0       11,404
 027 trf-1500 at 666 ps, ECO      20ef783     -9.3     -155     +7.5      0         n/a     11,736
+028 trf-1500 SLVT port gates     c680048     +6.2     0        +9.3      0         260     12,178
+028 trf-1500 clock repeaters     7d33a93     +9.7     0        +11.0     0         n/a     11,852
+029 sign-off trf, clean clone    2f09618     +12.9    0        +9.6      0         254     11,754
+029 sign-off trf-1500, clean     2f09618     +14.1    0        +9.7      0         230     11,852
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -43,6 +47,10 @@ is the sign-off deck's count of M6.W.2 only, on the same 50 of 248 windows,
 and leaves out the 228 M4.S.2 markers inside the SRAM abstract. Run 008's
 rows are the grid changes on the rebuilt design of 04df698 before they were
 committed in e181516.
+Rows 027 and 028 are the 1.5 GHz grade, trf-1500, at 666 ps. Its row with
+the SLVT port gates gives sign-off's slack and DRC count (M4.S.2, inside the
+SRAM abstract), the other two the ECO stage's own figures. Run 029 gives
+sign-off's figures of both grades, DRC as the M4.S.2 count.
 
 Records
 -------
@@ -74,3 +82,5 @@ Records
 - ``025-release-1.3.1-signoff.rst``: the full sign-off and record of release 1.3.1, the frozen check, figures against release 1.3
 - ``026-release-1.3.1.rst``: the release run of release 1.3.1
 - ``027-trf-1500-measure.rst``: grade trf-1500, release 1.3.1's design and flow at 0.666 ns: setup by stage and by class of path, and what can close each class
+- ``028-trf-1500-closure.rst``: closing trf-1500 at the same RTL: the threshold swap, SLVT port gates, clock repeaters, and what was tried and not kept
+- ``029-release-2.0-signoff.rst``: the clean sign-off and record of both grades for release 2.0, the view checks fixed, power and leakage by Vt
