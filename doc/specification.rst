@@ -5,7 +5,9 @@ Palembang-TRF is the tile register file and tile load unit of one core's
 matrix extension. It sits between the core's data cache, on its north edge,
 and the matrix array, on its south edge, and takes decoded tile ops from the
 issue logic on its west edge. It is hardened as one flat ASAP7 macro, ``trf``,
-timed at 1.4 GHz (0.714 ns) at the SS corner (0.63 V, 100 C).
+timed at 1.4 GHz (0.714 ns) at the SS corner (0.63 V, 100 C). A second
+speed grade of the same RTL and footprint, ``trf-1500``, is timed at 1.5 GHz
+(0.666 ns), and section Speed grade trf-1500 gives what differs.
 
 The ports, the op fields and the behaviour seen from outside are given in the
 interface specification. These notes say how the block keeps that behaviour,
