@@ -35,6 +35,8 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 028 trf-1500 clock repeaters     7d33a93     +9.7     0        +11.0     0         n/a     11,852
 029 sign-off trf, clean clone    2f09618     +12.9    0        +9.6      0         254     11,754
 029 sign-off trf-1500, clean     2f09618     +14.1    0        +9.7      0         230     11,852
+030 release run trf, clean clone 376d341     +12.9    0        +9.6      0         254     11,754
+030 release run trf-1500          376d341     +14.1    0        +9.7      0         230     11,852
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -84,3 +86,4 @@ Records
 - ``027-trf-1500-measure.rst``: grade trf-1500, release 1.3.1's design and flow at 0.666 ns: setup by stage and by class of path, and what can close each class
 - ``028-trf-1500-closure.rst``: closing trf-1500 at the same RTL: the threshold swap, SLVT port gates, clock repeaters, and what was tried and not kept
 - ``029-release-2.0-signoff.rst``: the clean sign-off and record of both grades for release 2.0, the view checks fixed, power and leakage by Vt
+- ``030-release-2.0.rst``: the release runs of both grades of release 2.0
