@@ -30,12 +30,12 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 016 gated RTL (--only)            ab3b48a+    +14.2    0        +10.1     0         n/a     11,404
 017 full sign-off, clean clone    a021cf7     +14.2    0        +10.1     0         0       11,404
 018 release run, clean clone      306f4fb     +14.2    0        +10.1     0         0       11,404
-027 trf-1500 at 666 ps, ECO      20ef783     -9.3     -155     +7.5      0         n/a     11,736
-028 trf-1500 SLVT port gates     c680048     +6.2     0        +9.3      0         260     12,178
-028 trf-1500 clock repeaters     7d33a93     +9.7     0        +11.0     0         n/a     11,852
-029 sign-off trf, clean clone    2f09618     +12.9    0        +9.6      0         254     11,754
-029 sign-off trf-1500, clean     2f09618     +14.1    0        +9.7      0         230     11,852
-030 release run trf, clean clone 376d341     +12.9    0        +9.6      0         254     11,754
+027 trf-1500 at 666 ps, ECO       20ef783     -9.3     -155     +7.5      0         n/a     11,736
+028 trf-1500 SLVT port gates      c680048     +6.2     0        +9.3      0         260     12,178
+028 trf-1500 clock repeaters      7d33a93     +9.7     0        +11.0     0         n/a     11,852
+029 sign-off trf, clean clone     2f09618     +12.9    0        +9.6      0         254     11,754
+029 sign-off trf-1500, clean      2f09618     +14.1    0        +9.7      0         230     11,852
+030 release run trf, clean clone  376d341     +12.9    0        +9.6      0         254     11,754
 030 release run trf-1500          376d341     +14.1    0        +9.7      0         230     11,852
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
