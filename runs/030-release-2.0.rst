@@ -27,5 +27,7 @@ coverage, mutants, and frozen: 3 of 3 on trf-1500 against trf's final DEF,
 14 of 14 on trf against release 1.3's. The check lines of both runs are in
 ``runs/reports/030-release.txt``.
 
-Not run here: CI on the release commit; it ran on commit 2f09618 (record 029)
-and on the final commit of the release's records.
+CI (``.ci/run`` in a clean clone with an empty home folder) passed 25 of 25
+steps on commit 584aa74, which holds this record, in 26 minutes; on the
+release commit itself it was not run, and on 2f09618 it passed 24 of 25
+(record 029).
