@@ -336,7 +336,7 @@ the pins, their order and the outline are those of 1.3, so the LEF and the
 pin order file are unchanged. The netlist, the GDS, the SPEF and the timing
 views are new.
 
-For a chip that has taped out with release 1.3, only these masks change:
+With release 1.3's masks taken as fixed, only these masks change:
 
 ====================================== ================================================
 Masks                                  Release 1.3.1 against 1.3

@@ -616,10 +616,11 @@ change that uses a spare flop and must keep it scanned rewires SE to
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change after tape-out starts from the released layout and adds, moves and
-resizes no cell. We rebuild the start from the release's commit
+A metal-only change starts from a released layout, whose masks are taken as
+fixed, and adds, moves and resizes no cell. We rebuild the start from the
+release's commit
 (``eco/base.sh``, ``make base``) and hold it to the checksums of the final DEF
-and netlist recorded at that release, so the start is the taped-out layout
+and netlist recorded at that release, so the start is the released layout
 and not a new build of it. The change itself is a patch file under ``eco/``:
 the spare gates that it takes, each with its inputs, its output net and the
 cell or place it stands beside, and the existing pins that move to another

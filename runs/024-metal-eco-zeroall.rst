@@ -2,10 +2,10 @@ Release 1.3.1: ZEROALL made in spare cells and metal on release 1.3
 ===================================================================
 
 The op ``ZEROALL`` (0x6) marks all eight tiles zero in op order. It came
-after release 1.3 was taped out, so it is made as a block that has taped
-out would take it: on release 1.3's layout, in its spare cells and the
-wiring, with no cell added, moved, resized or removed. This record gives the
-RTL change, the bench, the patch and the routing tried for it.
+after release 1.3, whose masks are taken as fixed, so it is made on release
+1.3's layout, in its spare cells and the wiring, with no cell added, moved,
+resized or removed. This record gives the RTL change, the bench, the patch
+and the routing tried for it.
 
 RTL and bench
 -------------

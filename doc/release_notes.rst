@@ -1,0 +1,380 @@
+Palembang-TRF release notes
+===========================
+
+RTL freeze is declared at commit 55dd44b with the outline that 62% gave: a
+die of 305.64 by 76.41 um, 23,354 um2. From there an RTL change needs a
+reason from a report, a review or a failing test. Three have been made
+since: the clock gating of release 1.2, for the gating coverage of record
+015, the gating of the rotate amounts and write-back valids of release
+1.2.1, for release 1.2's final-netlist gating report (record 017), and op
+``ZEROALL`` of release 1.3.1, at the request to clear every accumulator in
+one op (commit 7903de6), made in metal on release 1.3's layout. The die is
+fixed in the flow's settings. The core is inset by one row at the north and
+south edges (305.64 by 75.87 um, 23,189 um2): the scan netlist and SRAMs
+fill 62.6% of it when it is planned (release 1.1's netlist), and the routed
+cells and SRAMs 70.6% (runs 022 and 025), the spare cells included. Release
+2.0 (trf-1500) changes no RTL: the 1.5 GHz grade closed at release 1.3.1's
+RTL, so it needed no RTL option to add a register, and its routed cells and
+SRAMs fill 71.0% of the core (run 029).
+
+The RTL is at full size (``LANES`` = 16), with 51,324 synthesized cells in
+release 1.3.1 and 71,978 placed with 1,309 spare cells. The testbench with
+its reference model (12 runs) passes at 16, 8 and 4 lanes, and coverage and
+mutants (30 of 30 caught) include the SRAM accesses that only the SRAM pins
+show.
+
+Each release is named by its commit on ``main``. The releases table, with
+the sign-off and release run of each, is in Palembang-TRF, section
+Releases.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 376d341 (sign-off run 029 on commit 2f09618, release
+run 030). It adds the 1.5 GHz grade ``trf-1500`` beside ``trf``, which stays
+release 1.3.1's layout and is rebuilt from main byte for byte (final DEF
+4487cc79..., as in runs 025, 026 and 029). Both grades are built and signed
+off by one ``make signoff``.
+
+``trf-1500`` is a second layout of release 1.3.1's RTL at 666 ps, in the
+same outline with the same pins in the same order, SRAM places, supply
+grid, scan chains, clock gates and spare cells. Record 027 measured the
+design and flow at that period: after the tree the worst paths were the
+port gates' enables (-50 ps), the adder's second stage (-23 ps), the op
+port and the dispatch logic, and routed the design missed by 12.7 ps.
+Record 028 closed it at the same RTL, so no RTL option was needed:
+
+- A threshold plan. SLVT cells go only where paths need them: the 19 clock
+  gates whose enables come from input ports, swapped before the tree, and
+  the cells of paths that still miss after each setup repair, slowest
+  first (``swap_to_slvt``). The final netlist holds 19 SLVT cells, all of
+  them those gates, because the repeaters on the clock tree left no path
+  for the swap. The specification's section Speed grade trf-1500 gives the
+  plan.
+- Repeaters every 80 um on the clock tree's long branches, which trf does
+  not use (record 021): the mean insertion delay fell from 329 to 301 ps on
+  this grade and hold repair added 4,000 fewer buffers.
+- Its own synthesis at 666 ps, placement, cloning of the long-span control
+  registers from its own placed timing, scan stitching, tree, repair,
+  routing and ECO stage.
+
+Sign-off reads on trf-1500 as on trf (run 029: OPEN on the same two
+``tool:`` rows). Sign-off's frozen check and ``make GRADE=trf-1500
+grades-check`` hold it to trf's footprint, pins and pin order. Its views are
+in ``views/trf-1500/``, and CI builds and checks it as far as the early
+sign-off. Its final layout, coloured by unit, is
+``runs/images/trf-1500_units.png`` (``make GRADE=trf-1500
+layout-units-image``, the layout of run 029).
+
+=========================================== =============== =================
+Figure (sign-off unless noted)              trf, 1.3.1      trf-1500, 2.0
+=========================================== =============== =================
+Period at SS                                714 ps          666 ps
+Setup slack, functional, SS                 +12.9 ps        +14.1 ps
+Hold slack, FF                              +9.6 ps         +9.7 ps
+Synthesized cells                           51,324          52,203
+Placed cells (standard cells, no fill)      71,978          73,588
+Cell area                                   11,754 um2      11,852 um2
+RVT, LVT, SLVT share (flow summary)         79.6, 20.4, 0%  77.1, 22.9, 0.03%
+Register clock spread at SS                 51.4 ps         56.0 ps
+Mean register insertion delay at SS         304.1 ps        300.4 ps
+Port registers from the mean, functional    16.6 ps         18.4 ps
+Accumulate stage spread (own check)         61.3 ps         37.2 ps
+Static IR drop, VDD and VSS                 2.52%, 2.26%    2.67%, 2.61%
+=========================================== =============== =================
+
+Power on the workload is 183.8 mW for trf at 1.4 GHz and 195.2 mW for
+trf-1500 at 1.5 GHz, of which 147.2 and 155.9 mW are in the SRAMs. SRAM
+timing, power and IR drop rest on the SRAM's placeholder Liberty, which has
+one typical corner, so those figures are estimates. The drop analysis gives
+each SRAM its placeholder's power plus the 1.5 mW of the limits.
+
+The power table comes from sign-off's power check of run 029, each grade at
+its own clock with the bench's workload run at that period:
+
+=================================== ============== =================
+Power                               trf, 1.4 GHz   trf-1500, 1.5 GHz
+=================================== ============== =================
+Total                               183.8 mW       195.2 mW
+SRAMs (with the limits' 1.5 mW)     147.2 mW       155.9 mW
+Logic (total less SRAMs)            36.7 mW        39.2 mW
+Sequential                          16.2 mW        17.2 mW
+Combinational                       12.1 mW        13.2 mW
+Clock network                       8.4 mW         8.8 mW
+Logic leakage, typical              28.2 uW        30.6 uW
+of which RVT                        8.6 uW         8.5 uW
+of which LVT                        19.5 uW        21.5 uW
+of which SLVT                       0              0.5 uW
+=================================== ============== =================
+
+Power grows by 6.2%, close to the clock's 7%. The logic leaks 2.4 uW (8%)
+more than trf's: more LVT cells from the repairs at the shorter period
+(16,856 against 14,667) and 0.5 uW in the 19 SLVT gates. The leakage rows
+come from ``tests/power/units.py`` on sign-off's power table of each grade
+(run 029), at the kit's typical corner, which sign-off's power check uses.
+
+Open at release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- trf-1500's register clock spread: 56.0 ps at SS (run 029) against the
+  40 ps aimed at and release 1.3's 51.4 ps. The read address gates'
+  branches (56 registers over about 200 um each) arrive at 317 to 338 ps,
+  every other register at 283 to 319 ps. Copies of the far gates at their
+  registers brought a layout to 48.0 ps but could not be proved equal to
+  the RTL, since the equivalence checker pairs no clock gates, and were
+  not kept (record 028). The port registers of trf-1500 lie 37.6 ps from
+  the mean in shift, over the project's 30 ps (sign-off's bar is 250 ps).
+- trf-1500's hold at FF is +9.7 ps, under the ECO stage's own 11 ps margin
+  (sign-off's bar is met), as trf's +9.6 ps.
+- DRC M4.S.2 (``signoff/pending``, ``tool:``, a row for each grade): 254
+  markers in runs 022, 025 and 029 on trf and 230 on trf-1500 (260 in run
+  019; the deck samples 50 of 248 windows), every one between a signal pin
+  and a supply stripe inside the SRAM's own LEF abstract (24 nm against
+  40 nm). Only a corrected abstract can clear them. ``make
+  drc-sram-check`` shows that every marker is an edge of such a pin and
+  stripe pair. The design's own access wires end flush with the pins and
+  put no metal in the gap. Tried again with sign-off 1.6d.
+- Sign-off's RTL check (``signoff/pending``, ``tool:``, a row for each
+  grade, back since release 1.2.1): on trf-1500 it leaves the same copies
+  and the four ``array_b_row`` port registers unpaired (5,746 next states,
+  run 029), and ``make GRADE=trf-1500 equiv`` proves its final netlist. On
+  trf, on the final netlists of runs 022 and 025 it leaves 447 of the
+  568 register copies without a partner, all copies of the rotate amounts
+  among them, and reports 5,720 and 5,712 next states as differing, as in
+  run 019; none of the registers that release 1.3.1 changed is among them.
+  The same flow on the RTL with the rotate amounts and write-back valids on
+  the free clock passed 7 of 7 (record 019), so the failure comes with the
+  gated copies.
+  ``make equiv`` stands in: it proves the final netlist equal to the RTL.
+  The design was not changed back to suit the check.
+- The release runs fail on the ``tool:`` rows, which the release bars do
+  not let stay open: release 1.2 on M4.S.2 alone (record 018), releases
+  1.2.1, 1.3 and 1.3.1 on M4.S.2 and the RTL check (records 020, 023 and
+  026), and release 2.0 on both rows of each grade (record 030).
+- Clock aims of release 1.3 missed (record 021): the registers spread over
+  51.4 ps against the 40 ps aimed at, limited by the write-back valid, read
+  address and write-back gates, whose registers span 93 to 141 um; and the
+  clock network draws 8.40 mW on the workload against release 1.2.1's
+  8.11 mW. Copies of those gates at their registers were tried on
+  trf-1500 (record 028) and not kept.
+- trf's hold at FF is +9.6 ps, under the ECO stage's own 11 ps margin
+  (sign-off's bar is met).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 96accb1 (sign-off run 025 on commit 3498381,
+release run 026). It adds op ``ZEROALL`` (0x6), which marks all eight tiles
+zero in op order without waiting for earlier ops, and makes it on release
+1.3's layout, in spare cells and wiring alone, since release 1.3's masks are
+taken as fixed. The RTL sets the op queue entry's ``cfg_ok`` flag for it and
+unmaps every tile on the dispatch of an op that carries the flag, so no
+register is added (commit 7903de6). ``make base`` rebuilds release 1.3 from
+commit 2f2d59b and holds its final DEF and netlist to the checksums of
+release run 023. The patch ``eco/zeroall.tcl`` takes 9 of the 1,309 spare
+cells (3 NOR2, 2 NAND2, an AOI22, an INVx1 and 2 INVx3; 1,300 are left, the
+154 flops among them) and moves three pins. The op queue's flag net and the
+rename table's clear net get new drivers, so their wires to the loads stay,
+and the shape table's clock gate keeps its old enable. 27 nets change, 9 of
+them new, on M1 to M4 and V1 to V3 only. Sign-off's frozen check holds the
+cells and their places, fill included, the pins, their order, the outline
+and the layers V4 to M9 unchanged against release 1.3's DEF: no cell added,
+removed, resized or moved (run 025). Record 024 has the patch and the
+routing that kept the change off the upper masks; the first versions
+changed all 13 layers from V1 to M7. Setup, hold, clocks, drop and power
+read as in release 1.3 to the digits given, and the wire grew by 125 um on
+M2 to M4 (run 025).
+
+Sign-off's frozen check passes 14 of 14, and the routed netlist is proved
+equal to the new RTL. The bench's new cases fail on release 1.3's RTL (5 of
+12 runs) and pass on the new one (record 024). The routed layout is in
+``runs/images/trf_routed.png``, and the nets that the change touched, over
+the west end, in ``runs/images/trf_eco_1.3.1.png`` (``make eco-image``).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 2f2d59b (sign-off run 022 on commit ce5847a, release
+run 023). It readies the layout for a late change made in the metal masks
+alone and rebuilds the clock tree, at the RTL, bench, outline, pins, supply
+grid and targets of 1.2.1. 77 clusters of spare cells (1,309 cells, 158.3
+um2, 0.68% of the core) are placed and fixed before the logic: two scan
+flops, eleven gates and a tie of each level each, on a grid over the core
+and denser beside the control logic. They cost 0.16 uW of leakage and
+0.26 mW in the spare flops' clock pins on the workload, with about
+0.05 mW more in the tree for their pin load (estimate). The clock tree's
+spread was traced to its sources (record 021): the SRAM clock taps, which
+hung their wires on the registers' own tree nets, and the routed delay of
+gates whose registers span far. The taps now take nearby nets of the
+free-running tree, and the tree also uses ``BUFx16f`` cells. The registers'
+spread fell from 78.7 to 51.4 ps and the insertion delay from 321.0 to
+304.1 ps, while the clock network's power rose from 8.11 to 8.40 mW and hold
+at FF fell from +11.2 to +9.6 ps (record 022).
+
+Each control register has a spare flop and four spare gates within 20 um
+(``make spare-report``, record 022).
+
+Power from release 1.1 to 1.3, with sign-off's settings:
+
+================================== ============= ============= =============== ============= ==========
+Power, sign-off's settings         1.1 (run 013) 1.2 (run 017) 1.2.1 (run 019) 1.3 (run 022) 1.3 vs 1.1
+================================== ============= ============= =============== ============= ==========
+Workload: total                    187.8 mW      183.6 mW      182.4 mW        183.8 mW      -2.1%
+Workload: logic (total less SRAMs) 40.6 mW       36.4 mW       35.2 mW         36.7 mW       -9.6%
+Workload: sequential               20.4 mW       16.4 mW       15.9 mW         16.2 mW       -21%
+Workload: combinational            11.4 mW       11.4 mW       11.2 mW         12.1 mW       +6%
+Workload: clock network            8.8 mW        8.7 mW        8.1 mW          8.4 mW        -4.5%
+Stores run: logic                  18.3 mW       12.1 mW       10.1 mW         11.5 mW       -37%
+Stores run: sequential             8.8 mW        3.8 mW        2.9 mW          3.2 mW        -64%
+Stores run: clock network          5.7 mW        4.6 mW        3.7 mW          4.4 mW        -23%
+Flops behind a gate, synthesized   78.0%         96.1%         96.2%           96.2%
+Flops behind a gate, final         75.3%         93.2%         96.2%           96.2% (1)
+Clock gates                        215           295           296             296
+Logic leakage, typical             25 uW         27 uW         26 uW           28 uW
+================================== ============= ============= =============== ============= ==========
+
+(1) The 154 spare flops, which clock on the free-running tree, are counted
+apart.
+
+The stores run (``+test=stores``) is idle for most of its cycles. Its
+figures come from ``signoff run --only power`` with that run as the
+workload, on the layouts of runs 013, 017, 019 and 022 (records 017, 019
+and 022). The final netlist meets the 95% aimed at for gating. Of its 658
+flops on the free clock, 635 are the synthesized ones that the
+specification lists with their reasons, and 23 are the layout's copies of
+the ungated valids ``c_valid_s1``, ``a_valid_s2`` and ``b_valid_s2`` and of
+the read captures. Vt was not changed: the logic leaks 28 uW at the power
+corner. Release 1.3's logic draws 1.5 mW more than 1.2.1's on the workload:
+0.3 mW in the clock network, 0.3 mW in the spare flops and 0.9 mW in
+combinational cells, most of it hold buffers.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 42825c0 (sign-off run 019 on commit 2d7eeff,
+release run 020). It completes the clock gating of release 1.2. Release
+1.2's final netlist had 93.2% of its flops behind a gate, because the
+layout's copies of the rotate amounts and write-back valids, 504 flops,
+stood on the free clock with their originals. Those registers now load on
+clock gates, and the copies share them (commit 081da50). The cloning step
+works in passes and leaves room for the repairs' rebuilt logic, so the
+control register fanout is met again, and the clock tree step brings the
+port registers nearer the mean (record 019). Function, outline, pins and
+the supply grid are those of release 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 306f4fb (sign-off run 017 on commit a021cf7, release
+run 018). It recovers logic power with clock gating throughout. Record 015
+measured release 1.1 first: 12,938 of 16,584 flops (78%) sat behind the 215
+gates, and whole register files (the tag memory, the op queue entries, the
+delay tokens) loaded on a free-running clock. Every bank that holds its
+value on some cycles now has a gate of its own load enable, and the hold
+muxes in front of those banks are gone (record 016). What stays ungated is
+listed with its reason in the specification. Function, clock, outline, pins
+and flow are those of release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3000880 (sign-off run 013 on commit 4e67d49, release
+run 014). It fixes the one physical defect of 1.0: the core is inset by one
+row at the north and south edges, so no shape on any layer lies beyond the
+outline (``make outline-check``, which fails on the layout of 1.0). The die,
+the pins' edges and order and the SRAMs' slices are unchanged. Re-closing
+the inset layout also brought back the scan shift margin, which the first
+clean run of the inset showed at +95 ps (record 012), by timing ``scan_en``
+in the flow, and the ECO stage now keeps 11 ps of hold.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3d5b914 (sign-off run 010 on commit e69b7e8, release
+run 011), the first hand-off, at the RTL and die frozen at commit 55dd44b.
+
+Flow targets
+------------
+
+=============================== ================================================
+Target                          What it does
+=============================== ================================================
+``make synth``                  Synthesis, with the cell count by module
+``make base``                   Release 1.3's layout rebuilt from its commit and held to its checksums (6 minutes)
+``make route``                  The metal-only change of release 1.3.1 on that layout (``metal_eco``), final DEF, netlist and GDS
+``make eco-report``             Metal and via layers that the change touched, net by net (``metal-eco-bad`` for bad inputs)
+``make eco-image``              The changed nets and the spares taken, over the west end
+``make place``                  With ``FINAL_STAGE=eco``: floorplan, grid, pins, scan swap, placement, cloning, stitching
+``make route FINAL_STAGE=eco``  Every stage on this RTL: clock tree, repair, routing, ECO, final DEF, netlist and GDS
+``make checks``                 The project's own checks (below); ``make checks-bad`` shows each fails on a bad input
+``make floorplan-check``        Placed design against the floorplan and scan targets
+``make flow-check``             Unconstrained endpoints, unmatched constraints, macros, supplies, routing and slack
+``make equiv``                  Equivalence of the synthesized and the final netlist to the RTL
+``make signoff``                From a clean build, both grades one after the other: synthesis, release 1.3 and the metal ECO for trf, every stage for trf-1500, GDS, views, the sign-off command, every own check (100 minutes in run 029)
+``make GRADE=trf-1500 ...``     Any target above for the 1.5 GHz grade in ``build/trf-1500``: ``route`` runs every stage, ``signoff-grade`` signs off that grade alone
+``make grades-check``           With ``GRADE=trf-1500``: its LEF and pin order against trf's (``grades-check-bad`` for bad inputs)
+``make path-classes``           Setup at SS by class of path on one stage's database (``CLASS_STAGE``), each class's worst path split into launch, cells, wires, skew and capture
+``make views``                  Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+``make views-check``            Each view against the layout it came from (``views-check-bad`` for bad inputs)
+``make clock-report``           Clock entry point and insertion delay at SS and FF
+``make clock-trace``            Every register's clock path at SS, by gate, leaf net and stage
+``make spare-report``           Spare cells against their insertion record, and their distance to each control register
+``make drc-sram-check``         Every M4.S.2 marker of the last sign-off run lies inside an SRAM abstract
+``make outline-check``          No shape of the GDS, on any layer, beyond the DEF's die (``outline-check-bad`` for a bad input)
+``make layout-units-image``     The placed layout with its cells coloured by unit (``doc/images/trf_units.png``)
+=============================== ================================================
+
+``tests/run_bench.sh 8`` and ``tests/run_bench.sh 4`` run the bench at the
+other accepted lane counts on a copy of the RTL.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into
+``build/trf/views``. The small ones are committed under ``views/``, each
+naming its generator on its first line, and sign-off holds each committed
+copy to the rebuilt one: the LEF, the array-edge pin order, the Liberty
+views at SS and FF and the SDC of each mode. The GDS, the SPEF, the final
+netlist and the database are built by ``make route`` and ``make views`` and
+are not committed. The integration notes say what the views do not.
+``make GRADE=trf-1500 views`` writes the 1.5 GHz grade's views into
+``build/trf-1500/views`` with the same names, and its small ones are
+committed under ``views/trf-1500/`` and held the same way. Its LEF and pin
+order equal trf's, and ``make GRADE=trf-1500 grades-check`` compares them.
+
+Own checks
+----------
+
+The sign-off command does not measure these targets, so the project checks
+them itself (``tests/checks.mk``):
+
+================== ==============================================================
+Check              Target
+================== ==============================================================
+``check-slvt``     SLVT at most 25% of cells on the final netlist
+``check-pipeline`` C row read to write-back at most 9 cycles, A row read to array port at most 4
+``check-stages``   Every accumulate stage's worst path within 80 ps of the slowest
+``check-fanout``   Datapath control registers at most 32 loads and 150 um of net
+``check-scan``     A pattern shifted through each of the 16 chains of the netlist
+``check-xcheck``   No control output unknown after reset, in four-state simulation
+================== ==============================================================
+
+The stage, fanout and pipeline checks also write their tables to
+``build/trf/checks``. ``make views-check`` holds the LEF to the final DEF and
+the pin order, each Liberty view to flat timing of the routed block at its
+corner (2 ps), the delivered SDC to sign-off's slack on sign-off's
+parasitics (1 ps), and the netlist and SPEF to the final ones.
+``make drc-sram-check`` reads the sign-off deck's markers, and ``make
+spare-report`` holds the spare cells to their insertion record (masters,
+places, ties) and every control register to a spare flop and four spare
+gates within 20 um, counting only the spares that are left. The metal-only
+change holds itself: ``make base`` fails unless the rebuilt release 1.3
+matches the checksums of its final DEF and netlist, and the ``metal_eco``
+stage fails if a cell changed, if a net that it drives has other than one
+driver, or if router violations or wiring faults remain (``make
+metal-eco-bad`` shows a wrong checksum and two wrong patches rejected).
+``make signoff`` runs all of these after the sign-off command, with their
+bad inputs.
+
+The block is one flat level, so its flat timing is the level's own timing and
+no separate flat-timing script exists.
