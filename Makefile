@@ -1,10 +1,11 @@
 include tools/tools.mk
 
-# SPEED GRADE
-# trf runs at 1.4 GHz and is release 1.3.1's layout; trf-1500 runs at 1.5 GHz on the same RTL, outline and pins.
-# make GRADE=trf-1500 builds and checks the second in build/trf-1500.
+# LEVELS
+# trf runs at 1.4 GHz and is release 1.3.1's layout; trf-1500 runs at 1.5 GHz on the same RTL, outline and pins;
+# trf-dense runs at 1.4 GHz on the same RTL in a die of trf's width and at most 90% of its area.
+# make GRADE=trf-1500 (or trf-dense) builds and checks one of them in build/GRADE.
 GRADE ?= trf
-GRADES = trf trf-1500
+GRADES = trf trf-1500 trf-dense
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), not one of $(GRADES))
 endif
@@ -16,9 +17,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
-SDC_FUNC = constraints/$(GRADE)_func.sdc
+# trf-dense keeps trf's clock and constraints.
+SDC_GRADE = $(if $(filter trf-dense,$(GRADE)),trf,$(GRADE))
+SDC_FUNC = constraints/$(SDC_GRADE)_func.sdc
 SDC_SHIFT = constraints/trf_shift.sdc
-SDC_VIEWS = constraints/$(GRADE)_views.sdc
+SDC_VIEWS = constraints/$(SDC_GRADE)_views.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/trf_common.sdc
 
 .DELETE_ON_ERROR:
@@ -118,19 +121,21 @@ fp32:
 early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST)
 
-# From a clean checkout, both grades one after the other: every stage to GDS with the ECO, the hand-off views, the
+# From a clean checkout, every level one after the other: every stage to GDS with the ECO, the hand-off views, the
 # sign-off command, then the own checks on the final database, the views and the sign-off deck's report, and their
 # bad inputs. The own checks run even when sign-off fails. SIGNOFF_FLAGS=--record writes each run's figures to
-# runs/signoff.csv. make GRADE=... signoff-grade does one grade; trf-1500's needs trf's layout and views, which its
-# frozen check and the grade comparison read.
+# runs/signoff.csv. make GRADE=... signoff-grade does one level; trf-1500's and trf-dense's need trf's layout and
+# views, which their frozen checks and the grade comparison read.
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS =
 signoff:
 	status=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; exit $$status
 
 GRADE_NEEDS_trf-1500 = grade-reference
+GRADE_NEEDS_trf-dense = grade-reference
 GRADE_CHECKS_trf = metal-eco-bad eco-report
 GRADE_CHECKS_trf-1500 = grades-check grades-check-bad
+GRADE_CHECKS_trf-dense = grades-check grades-check-bad
 signoff-grade: $(GRADE_NEEDS_$(GRADE)) synth route views clock-report clock-trace
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
@@ -141,15 +146,19 @@ signoff-grade: $(GRADE_NEEDS_$(GRADE)) synth route views clock-report clock-trac
 
 # GRADES
 # trf-1500 drops into trf's slot: its LEF and pin order must give trf's footprint, pins and pin order.
+# trf-dense is a derivative: trf's width, north and south pins and west pin order on a shorter die.
 .PHONY: grade-reference grades-check grades-check-bad
+GRADE_COMPARISON_trf-dense = --derivative
 grade-reference:
 	$(MAKE) GRADE=trf route views
 
 grades-check:
-	python3 tests/views/grades.py views/trf.lef views/pin_order.txt $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/pin_order.txt
+	python3 tests/views/grades.py $(GRADE_COMPARISON_$(GRADE)) views/trf.lef views/pin_order.txt $(BUILD)/views/$(DESIGN).lef \
+	  $(BUILD)/views/pin_order.txt
 
 grades-check-bad:
-	CHECK_WORK=$(BUILD)/checks/grades_bad tests/views/grades_bad.sh $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/pin_order.txt
+	CHECK_WORK=$(BUILD)/checks/grades_bad tests/views/grades_bad.sh $(GRADE_COMPARISON_$(GRADE)) $(BUILD)/views/$(DESIGN).lef \
+	  $(BUILD)/views/pin_order.txt $(if $(GRADE_COMPARISON_$(GRADE)),views/trf.lef views/pin_order.txt)
 
 clean:
 	rm -rf $(BUILD)

@@ -143,7 +143,8 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/gds/inputs.sha256
 	  { tail -n 20 $(FLOW_BUILD)/gds/gds.log; exit 1; }; \
 	  echo "gds took $$(( $$(date +%s) - start )) s"
 
-.PHONY: $(FLOW_STAGES) base metal_eco eco-report metal-eco-bad gds place route layout-image route-image floorplan-check flow-check
+.PHONY: $(FLOW_STAGES) base metal_eco eco-report metal-eco-bad gds place route layout-image grt-image route-image floorplan-check \
+  flow-check
 $(FLOW_STAGES) metal_eco: %: $(FLOW_BUILD)/%/$(DESIGN).odb
 base: $(BASE_DIR)/base.pass
 place: dplace
@@ -157,14 +158,19 @@ $(STAGE_BUILD)/dplace/$(DESIGN).png: flow/image.tcl $(STAGE_BUILD)/dplace/$(DESI
 	IMAGE_STAGE=dplace FLOW_BUILD=$(STAGE_BUILD) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(STAGE_BUILD)/dplace/image.log 2>&1 || { tail -n 20 $(STAGE_BUILD)/dplace/image.log; exit 1; }
 layout-image: $(STAGE_BUILD)/dplace/$(DESIGN).png
 
+# After global routing, with the router's congestion map beside the picture.
+$(FLOW_BUILD)/grt/$(DESIGN).png: flow/image.tcl $(FLOW_BUILD)/grt/$(DESIGN).odb
+	IMAGE_STAGE=grt QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(FLOW_BUILD)/grt/image.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/grt/image.log; exit 1; }
+grt-image: $(FLOW_BUILD)/grt/$(DESIGN).png
+
 $(FINAL_DIR)/$(DESIGN).png: flow/image.tcl $(FINAL_DIR)/$(DESIGN).def
 	IMAGE_STAGE=final IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
 route-image: $(FINAL_DIR)/$(DESIGN).png
 
 # CHECKS
 floorplan-check: $(STAGE_BUILD)/dplace/$(DESIGN).odb
-	CHECK_DEF=$(STAGE_BUILD)/dplace/$(DESIGN).def $(PNR) tests/floorplan_check.tcl
-	PNR="$(PNR)" tests/floorplan_check_bad.sh $(STAGE_BUILD)/dplace/$(DESIGN).def
+	CHECK_DEF=$(STAGE_BUILD)/dplace/$(DESIGN).def GRADE=$(GRADE) $(PNR) tests/floorplan_check.tcl
+	PNR="$(PNR)" GRADE=$(GRADE) tests/floorplan_check_bad.sh $(STAGE_BUILD)/dplace/$(DESIGN).def
 
 # The placed and the routed design, then the bad inputs that the check must
 # reject.

@@ -23,3 +23,19 @@ if {$stage ne "final"} {
   save_image -width $width {*}$hide_grid -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
     [stage_dir $stage]/${design}_congestion.png
 }
+
+# The global routes are not kept in the database, so a global-route picture
+# routes again with the stage's layers and adjustments to show the router's
+# own congestion.
+if {$stage eq "grt"} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -allow_congestion
+  gui::show {
+    gui::set_heatmap Routing rebuild
+    save_image -width $width {*}$hide_grid -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+      -display_option [list "Heat Maps/Routing Congestion" true] [stage_dir grt]/${design}_routing.png
+  } false
+}

@@ -21,6 +21,19 @@ set spef [stage_dir $stage]/$design.spef
 if {[file exists $spef]} {
   read_spef $spef
   set timing "routed, parasitics from $spef"
+} elseif {$stage eq "grt"} {
+  # The database keeps no global routes, so they are made again with the
+  # stage's own layers and adjustments, as the flow's last global route.
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route
+  estimate_parasitics -global_routing
+  read_sdc $func_sdc
+  set timing "wires from global routes"
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer

@@ -53,3 +53,28 @@ $(PATH_CLASSES): flow/path_classes.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD
 
 .PHONY: path-classes
 path-classes: $(PATH_CLASSES)
+
+# BANDS
+# Free rows, cell area by unit, hold buffers, the rotator's long wires against
+# the horizontal tracks, and with BAND_CONGESTION the global router's
+# congestion report, by band and channel of one stage's database (BAND_STAGE,
+# default final).
+BAND_STAGE ?= final
+BAND_CONGESTION ?=
+BAND_REPORT = $(FLOW_BUILD)/$(BAND_STAGE)/bands.rpt
+$(BAND_REPORT): PNR_THREADS = $(CLOCK_REPORT_THREADS)
+$(BAND_REPORT): flow/band_report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/$(BAND_STAGE)/$(DESIGN).odb $(BAND_CONGESTION)
+	@rm -f $@
+	BAND_STAGE=$(BAND_STAGE) BAND_CONGESTION=$(BAND_CONGESTION) BAND_REPORT=$@ $(PNR) flow/band_report.tcl \
+	  > $(@D)/bands.log 2>&1 || { tail -n 20 $(@D)/bands.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# A missing database and a congestion report with a broken entry must both
+# stop the report.
+band-report-bad: PNR_THREADS = $(CLOCK_REPORT_THREADS)
+band-report-bad: $(FLOW_BUILD)/$(BAND_STAGE)/$(DESIGN).odb
+	CHECK_WORK=$(FLOW_BUILD)/checks/band_report_bad BAND_STAGE=$(BAND_STAGE) PNR="$(PNR)" \
+	  tests/checks/band_report_bad.sh
+
+.PHONY: band-report band-report-bad
+band-report: $(BAND_REPORT)

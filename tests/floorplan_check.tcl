@@ -1,8 +1,33 @@
 # TARGETS
-set target_die {305.64 76.41}    ;# frozen outline
-set target_utilization 0.62      ;# of the core, from the scan netlist
-set utilization_growth 0.08      ;# taps, port buffers, clones and repair
-set target_aspect 4.0
+# The outline and the starting utilization are the level's own, so GRADE
+# must name the level.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+switch -- $grade {
+  trf - trf-1500 {
+    set target_die {305.64 76.41}    ;# frozen outline
+    set target_aspect 4.0
+    set target_utilization 0.62      ;# of the core, from the scan netlist
+    set utilization_margin 0.01
+    set utilization_growth 0.08      ;# taps, port buffers, clones and repair
+  }
+  trf-dense {
+    set target_width 305.64          ;# trf's width
+    set height_limit 68.77
+    set area_limit 21018.5           ;# 90 % of trf's die
+    set row_pitch 0.27
+    # The scan netlist and the SRAMs fill 68 % of this core when it is
+    # planned. The window allows 2 points below for a smaller netlist and 6
+    # above for taps, port buffers, clones and repair, and stops at 74 % to
+    # leave the router room in the denser core.
+    set target_utilization 0.68
+    set utilization_margin 0.02
+    set utilization_growth 0.06
+  }
+  default {
+    puts "floorplan check could not run: GRADE is '$grade', not trf, trf-1500 or trf-dense"
+    exit 2
+  }
+}
 set target_chains 16
 set chain_end_limit 120.0
 set chain_balance 1.05
@@ -22,6 +47,32 @@ proc layer_number {name} {
   return [string range $name 1 end]
 }
 
+# Faults of a die, from the settings or the layout, against the level's outline
+proc outline_faults {width height} {
+  set faults {}
+  if {[info exists ::target_die]} {
+    lassign $::target_die target_width target_height
+    if {abs($width - $target_width) > 1e-6 || abs($height - $target_height) > 1e-6} {
+      lappend faults [format "%.3f by %.3f um, frozen outline %.2f by %.2f" $width $height $target_width $target_height]
+    }
+    return $faults
+  }
+  if {abs($width - $::target_width) > 1e-6} {
+    lappend faults [format "%.3f um wide, target %.2f" $width $::target_width]
+  }
+  if {$height > $::height_limit + 1e-6} {
+    lappend faults [format "%.3f um tall, limit %.2f" $height $::height_limit]
+  }
+  set rows [expr {$height / $::row_pitch}]
+  if {abs($rows - round($rows)) > 1e-6} {
+    lappend faults [format "%.3f um tall is not a whole number of %.2f um rows" $height $::row_pitch]
+  }
+  if {$width * $height > $::area_limit + 1e-6} {
+    lappend faults [format "%.3f by %.3f um is %.1f um2, limit %.1f" $width $height [expr {$width * $height}] $::area_limit]
+  }
+  return $faults
+}
+
 proc run_checks {} {
   source flow/settings.tcl
   read_lef $tech_lef
@@ -37,9 +88,12 @@ proc run_checks {} {
   set height [micron [$die dy]]
 
   # FLOW SETTINGS
-  if {[llength $die_size] != 2 || abs([lindex $die_size 0] - [lindex $::target_die 0]) > 1e-6 || \
-      abs([lindex $die_size 1] - [lindex $::target_die 1]) > 1e-6} {
-    fail "settings: die $die_size, frozen outline $::target_die"
+  if {[llength $die_size] != 2} {
+    fail "settings: die $die_size is not a width and a height"
+  } else {
+    foreach fault [outline_faults {*}$die_size] {
+      fail "settings: die $fault"
+    }
   }
   if {[lindex $signal_layers end] ne $::top_signal_layer || [lindex $clock_layers end] ne $::top_signal_layer} {
     fail "settings: signals up to [lindex $signal_layers end], clock up to [lindex $clock_layers end], target $::top_signal_layer"
@@ -59,10 +113,13 @@ proc run_checks {} {
   # OUTLINE, CORE AND UTILIZATION
   # The core spans the die's width and leaves whole rows empty at the north
   # and south edges, so no rail or stack on an edge row crosses the outline.
-  if {abs($width - [lindex $::target_die 0]) > 1e-6 || abs($height - [lindex $::target_die 1]) > 1e-6} {
-    fail [format "outline: %.3f by %.3f um, frozen outline %.2f by %.2f" $width $height {*}$::target_die]
+  foreach fault [outline_faults $width $height] {
+    fail "outline: $fault"
   }
-  if {abs($width / $height - $::target_aspect) > 0.005 * $::target_aspect} {
+  if {[llength $die_size] == 2 && (abs($width - [lindex $die_size 0]) > 1e-6 || abs($height - [lindex $die_size 1]) > 1e-6)} {
+    fail [format "outline: %.3f by %.3f um, the settings give %.2f by %.2f" $width $height {*}$die_size]
+  }
+  if {[info exists ::target_aspect] && abs($width / $height - $::target_aspect) > 0.005 * $::target_aspect} {
     fail [format "outline: %.3f by %.3f um is not %.0f to 1" $width $height $::target_aspect]
   }
   set core [$block getCoreArea]
@@ -96,9 +153,11 @@ proc run_checks {} {
     set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
   }
   set utilization [expr {$cell_area / ([micron [$core dx]] * [micron [$core dy]])}]
-  if {$utilization < $::target_utilization - 0.01 || $utilization > $::target_utilization + $::utilization_growth} {
-    fail [format "utilization: %.1f %% of the core, target %.0f %% plus up to %.0f points" \
-      [expr {100 * $utilization}] [expr {100 * $::target_utilization}] [expr {100 * $::utilization_growth}]]
+  set utilization_low [expr {$::target_utilization - $::utilization_margin}]
+  set utilization_high [expr {$::target_utilization + $::utilization_growth}]
+  if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    fail [format "utilization: %.1f %% of the core, window %.0f to %.0f %%" \
+      [expr {100 * $utilization}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
   }
 
   # SRAM ROW
@@ -393,8 +452,8 @@ proc run_checks {} {
     fail "scan: chain lengths run from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
   }
 
-  puts [format "checked %s: %.3f x %.3f um, utilization %.1f %%, %d SRAMs, %d pins, %d chains of %s flops" \
-    $::env(CHECK_DEF) $width $height [expr {100 * $utilization}] [llength $srams] [dict size $edge_pins] \
+  puts [format "checked %s for %s: %.3f x %.3f um, utilization %.1f %%, %d SRAMs, %d pins, %d chains of %s flops" \
+    $::env(CHECK_DEF) $::grade $width $height [expr {100 * $utilization}] [llength $srams] [dict size $edge_pins] \
     [llength $lengths] [join [lsort -unique -integer $lengths] /]]
 }
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 set -u
 good_def=${1:?usage: floorplan_check_bad.sh PLACED_DEF}
+grade=${GRADE:?GRADE must name the level of PLACED_DEF}
 pnr=${PNR:-openroad -no_init -no_splash -exit}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -9,7 +10,7 @@ status=0
 expect_failure() {
   name=$1
   message=$2
-  CHECK_DEF=$work/$name.def $pnr tests/floorplan_check.tcl > "$work/$name.log" 2>&1
+  CHECK_DEF=$work/$name.def GRADE=$grade $pnr tests/floorplan_check.tcl > "$work/$name.log" 2>&1
   code=$?
   if [ $code -ne 1 ]; then
     echo "bad input $name: check ended with $code, expected 1"
@@ -48,5 +49,39 @@ awk '!done && /^ROW / { line = $0; sub(/^ROW [^ ]+/, "ROW ROW_EDGE", line); spli
   sub(" " field[4] " " field[5] " ", " " field[4] " " (field[5] - 270) " ", line); sub(/ N /, " FS ", line);
   print line; done = 1 } { print }' "$good_def" > "$work/edge_row.def"
 expect_failure edge_row "core: inset 0.000 um at the south edge"
+
+# OUTLINE OF THE LEVEL
+# The die's north or east edge moves out, so the core no longer fills it.
+resize_die() {
+  awk -v grow_x="$1" -v grow_y="$2" '/^DIEAREA/ && !done { $7 += grow_x; $8 += grow_y; done = 1 } { print }' \
+    "$good_def" > "$work/$3.def"
+}
+case $grade in
+  trf | trf-1500)
+    # Two rows more, since one row stays inside the aspect's tolerance.
+    resize_die 0 540 tall_die
+    expect_failure tall_die "is not 4 to 1"
+    ;;
+  trf-dense)
+    resize_die 0 270 taller_die
+    expect_failure taller_die "68.850 um tall, limit 68.77"
+    resize_die 54 0 wider_die
+    expect_failure wider_die "305.694 um wide, target 305.64"
+    ;;
+  *)
+    echo "no bad inputs for level $grade"
+    status=1
+    ;;
+esac
+
+# UNKNOWN LEVEL
+CHECK_DEF=$good_def GRADE=$grade-unknown $pnr tests/floorplan_check.tcl > "$work/unknown_level.log" 2>&1
+code=$?
+if [ $code -ne 2 ] || ! grep -q "could not run: GRADE is" "$work/unknown_level.log"; then
+  echo "bad input unknown_level: check ended with $code, expected 2 and the level refused"
+  status=1
+else
+  echo "bad input unknown_level: rejected ($(grep -m1 "could not run" "$work/unknown_level.log"))"
+fi
 
 exit $status
