@@ -87,3 +87,4 @@ Records
 - ``028-trf-1500-closure.rst``: closing trf-1500 at the same RTL: the threshold swap, SLVT port gates, clock repeaters, and what was tried and not kept
 - ``029-release-2.0-signoff.rst``: the clean sign-off and record of both grades for release 2.0, the view checks fixed, power and leakage by Vt
 - ``030-release-2.0.rst``: the release runs of both grades of release 2.0
+- ``031-trf-dense-measure.rst``: level trf-dense measured first: trf's free rows, cell area by unit and region, hold buffers by load, the rotator's wires against the tracks, and a trial at 254 rows through global route
