@@ -36,6 +36,9 @@ else
 STAGE_BUILD = $(FLOW_BUILD)
 endif
 
+# A derivative's west pin order comes from trf's committed LEF.
+PIN_REFERENCE_trf-dense = views/trf.lef
+
 export FLOW_BUILD
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(SDC_FUNC)
@@ -57,7 +60,8 @@ $(FLOW_BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl $(FLOW_SETTINGS) $(SYN
 	$(stamp)
 $(FLOW_BUILD)/pdn/inputs.sha256: flow/pdn.tcl flow/bumps.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(stamp)
-$(FLOW_BUILD)/pins/inputs.sha256: flow/pins.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/pdn/$(DESIGN).odb FORCE
+$(FLOW_BUILD)/pins/inputs.sha256: flow/pins.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/pdn/$(DESIGN).odb \
+  $(PIN_REFERENCE_$(GRADE)) FORCE
 	$(stamp)
 $(FLOW_BUILD)/scan/inputs.sha256: flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLOW_BUILD)/pins/$(DESIGN).odb FORCE
 	$(stamp)

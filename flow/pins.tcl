@@ -201,25 +201,64 @@ foreach base {array_a_data array_b_data array_sum_data} {
 }
 
 # WEST EDGE
-# Scan port i sits at the height of chain i, whose strip starts and ends
-# near the west edge. The op port and the rest fill the edge around them.
-set strip_height [expr {$die_height / $chain_count}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set middle [expr {($chain + 0.5) * $strip_height}]
-  place_near [bus_bits scan_in $chain $chain] west [expr {$middle - 2 * $y_step}]
-  place_near [bus_bits scan_out $chain $chain] west [expr {$middle + 2 * $y_step}]
-}
-dict unset buses scan_in
-dict unset buses scan_out
-set names [concat [whole_bus rst_n] [whole_bus scan_en] [whole_bus op_valid] [whole_bus op_ready] \
-  [whole_bus op_idle] [whole_bus op_data]]
-foreach base [lsort -dictionary [dict keys $buses]] {
-  if {[string match cache_* $base] || [string match array_* $base]} {
-    error "port $base has no place in the pin plan"
+# A derivative takes the west edge's order from its reference's LEF, south
+# to north, and spreads it over its own edge.
+if {$west_pin_reference ne {}} {
+  set file [open $west_pin_reference]
+  set west_pins {}
+  set pin {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      set signal 1
+    } elseif {[regexp {^\s*USE (POWER|GROUND)} $line]} {
+      set signal 0
+    } elseif {$pin ne {} && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+\S+\s+(\S+)} $line -> x0 y0 y1] && $x0 == 0} {
+      lappend west_pins [list $pin [expr {($y0 + $y1) / 2.0}]]
+      set pin {}
+    }
   }
-  lappend names {*}[whole_bus $base]
+  close $file
+  set names {}
+  foreach entry [lsort -real -index 1 $west_pins] {
+    set name [lindex $entry 0]
+    if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      set base $name
+      set bit 0
+    }
+    if {![dict exists $buses $base $bit]} {
+      error "west pin $name of $west_pin_reference is not a port here"
+    }
+    dict unset buses $base $bit
+    if {![dict size [dict get $buses $base]]} {
+      dict unset buses $base
+    }
+    lappend names $name
+  }
+  if {[dict size $buses]} {
+    error "ports [dict keys $buses] are not on the west edge of $west_pin_reference"
+  }
+  place_row $names west 0 $die_height
+} else {
+  # Scan port i sits at the height of chain i, whose strip starts and ends
+  # near the west edge. The op port and the rest fill the edge around them.
+  set strip_height [expr {$die_height / $chain_count}]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set middle [expr {($chain + 0.5) * $strip_height}]
+    place_near [bus_bits scan_in $chain $chain] west [expr {$middle - 2 * $y_step}]
+    place_near [bus_bits scan_out $chain $chain] west [expr {$middle + 2 * $y_step}]
+  }
+  dict unset buses scan_in
+  dict unset buses scan_out
+  set names [concat [whole_bus rst_n] [whole_bus scan_en] [whole_bus op_valid] [whole_bus op_ready] \
+    [whole_bus op_idle] [whole_bus op_data]]
+  foreach base [lsort -dictionary [dict keys $buses]] {
+    if {[string match cache_* $base] || [string match array_* $base]} {
+      error "port $base has no place in the pin plan"
+    }
+    lappend names {*}[whole_bus $base]
+  }
+  place_row $names west 0 $die_height
 }
-place_row $names west 0 $die_height
 
 # REPORT
 file mkdir [stage_dir pins]

@@ -80,6 +80,7 @@ set m6_max_width 0.64          ;# across the layer's direction, in the deck
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set array_columns 16
+set west_pin_reference {}        ;# LEF whose west pin order a derivative keeps
 
 # SCAN
 set scan_flop SDFHx1_ASAP7_75t       ;# the flop's own Vt suffix is added

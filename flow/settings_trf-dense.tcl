@@ -1,8 +1,20 @@
 # FLOORPLAN
 # trf's width in at most 90% of its area: 254 rows of 0.27 um give 68.58 um
-# and 20,960.8 um2 (at most 21,018.5 allowed). Bands, slices and halos
+# and 20,960.8 um2 (at most 21,018.5 allowed). Bands, slices and the x halo
 # follow trf's rule on the shorter core.
 set die_size {305.64 68.58}     ;# 5660 sites by 254 rows
+
+# The SRAMs' top and bottom edges carry no pins, so their halo only has to
+# keep the rows clear of the SRAM grid's own 0.3 um halo. Taking it from
+# 1.2 to 0.35 um gives back about 270 um2 of rows over the 16 SRAMs.
+set sram_margin_y 0.3
+set sram_halo_y 0.35
+
+# PINS
+# The north and south pins keep trf's x positions, which the shorter die
+# leaves as they are. The west edge keeps trf's order, spread over its
+# shorter length.
+set west_pin_reference views/trf.lef
 
 # SPARE CELLS
 # trf's dense boxes with the north band's box moved down to this die's
