@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. Every row below is a fault shown with a
 failing case, and the specification now carries its fix. No target was eased.
 Rows R1 to R12 come from that review. Rows A1 to A5 are faults found later
-in the hazard and placement rules, each with its failing case.
+in the hazard and placement rules, each with its failing case. Rows D1 to D4
+come from the review of the plan for the derivative ``trf-dense`` (90% of
+trf's area at trf's width).
 
 The last column names the testbench run (by its plusargs) or the layout or
 script check that covers each case. The testbench checks every run against
@@ -170,3 +172,55 @@ its reference model and its models of the cache and the array.
      - A B row goes to a buffer only after the sums of every A row that named
        it have returned (the interface specification, section Array port).
      - ``test=cases``, case (e), short passes that each bring a new B.
+   * - D1
+     - High
+     - The plan gave about 72% routed density over the core less the SRAMs.
+       The SRAM halos and pair gaps block about 1,500 um2 more, so the scan
+       netlist fills about 69% of the free rows at placement (trf 59%)
+       against a placement density of 0.70, and the routed cells about 80%
+       (trf 69%).
+     - The budget is stated on free rows. The area comes from the floorplan
+       (SRAM halos on the pinless edges) and from cells the design does not
+       need, with density and routability settings set from measured maps.
+     - Record 031: free rows, cell area by unit and hold buffers by region
+       on trf's layout, and a trial at 254 rows through global route (79% of
+       free rows, setup -141 ps). Record 032: halos cut to 0.35 um on the
+       pinless edges (+270 um2 of rows), the routed layout at 78.3% of free
+       rows with router DRC 0, and sign-off's slack, placement and routing
+       checks on it (run 033).
+   * - D2
+     - High
+     - The plan called trf's south band sparse. Trf's bands are 85 to 87%
+       covered and its slice channels 78 to 94% in the unit picture. Taking
+       7.8 um from north and south puts both near 75%, and the north band's
+       horizontal tracks for the coarse rotator's 512 wires fall from about
+       590 to about 470.
+     - Measure cell area by unit in each band and channel on trf's layout,
+       budget the rotator's wires against the north band's tracks plus free
+       M6 over the SRAMs, and set the bands from that.
+     - Record 031: cell area by unit in each band and channel
+       (``make band-report``), the rotator's long nets (158 in trf, 223 in
+       the trial, 26 to 41 full-length tracks) against 587 and 472 usable
+       tracks plus 420 on M6 over the SRAMs, the congestion map and entries
+       by band at global route. Record 032: the same for the final layout.
+   * - D3
+     - Medium
+     - The floorplan check held the die at 305.64 x 76.41 um, the aspect at
+       4:1 and the start at 61 to 70%, so it failed every correct
+       derivative (4.46:1, about 70% start).
+     - Project checks take each level's own die and start figures, with no
+       aspect target for ``trf-dense``.
+     - ``make GRADE=... floorplan-check`` for each level: it passes on each
+       level's floorplan and rejects a turned SRAM, a pin on the wrong
+       edge, a row on the die's edge and, for ``trf-dense``, a die one row
+       taller and one site wider, and for ``trf`` and ``trf-1500`` a die that
+       is not 4:1. ``make GRADE=trf-dense grades-check grades-check-bad``
+       holds the north and south pins and the west order to trf's.
+   * - D4
+     - Low
+     - The width goal of 305.6 to 305.7 um accepted a die one site too wide
+       (305.694 um), and the area cap sat 0.4 um2 above 90% of trf's.
+     - Width 305.63 to 305.65 um and area at most 21,018.5 um2 in the locked
+       limits.
+     - ``signoff validate`` of ``signoff/trf-dense.toml``, and sign-off's
+       goals check on ``trf-dense`` (run 033).

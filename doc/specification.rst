@@ -646,6 +646,68 @@ above them, the cells and their places, the pins and the outline unchanged.
 Release 1.3.1 is such a change (op ``ZEROALL``, section Ops and dispatch): nine
 spare gates, three moved pins, and a change on M1 to M4 and V1 to V3 only.
 
+Derivative trf-dense
+~~~~~~~~~~~~~~~~~~~~
+
+``trf-dense`` is trf's RTL and constraints at 1.4 GHz in a die of trf's
+width and at most 90% of its area, for a denser core floorplan. ``make
+GRADE=trf-dense`` builds it in ``build/trf-dense`` with
+``flow/settings_trf-dense.tcl`` read after the common settings, and every
+stage of the flow runs for it as for ``trf-1500``. Records 031 and 032 give
+the measurements and the runs behind the figures here.
+
+================================= ===================== =====================================
+Item                              Value                 Basis
+================================= ===================== =====================================
+Die                               305.64 x 68.58 um     254 rows of 0.27 um, 20,960.8 um2 of
+                                                        at most 21,018.5
+Core                              305.64 x 68.04 um     one empty row at each edge, 20,795.7 um2
+Free rows                         15,031 um2            core less the SRAMs (4,494 um2), their
+                                                        halos and the pair gaps (1,271 um2)
+Start, scan netlist and SRAMs     68.0% of the core     (9,643 + 4,494) / 20,796
+Start, scan netlist               64.2% of free rows    9,643 / 15,031
+Routed cells                      78.3% of free rows    11,764 um2 (trf 68.5%)
+Middle band                       34.2 um               33.6 um SRAM plus 0.3 um each side
+North band                        11.84 um              35% of 68.04 - 34.2 um, as in trf
+South band                        22.0 um               the rest
+Slices, channels                  as trf                eight slices of 35.83 um, 15.3 um
+                                                        channels between pin-side halos
+SRAM halo, pin edges              1.5 um                as trf, room for the inputs' hold
+                                                        buffers (1,049 sit there)
+SRAM halo, top and bottom         0.35 um               the SRAM grid's 0.3 um halo must
+                                                        clear every row
+Placement density                 0.70                  as trf
+Router adjustments                as trf                M2 0.5, M3 0.3, M4 to M6 0.2, M7 0.3
+================================= ===================== =====================================
+
+Every 0.27 um row across the die is 82.5 um2, and 7.83 um of depth is
+2,393 um2 of free rows, all taken from the bands and the west end. At
+trf's settings the cells fill 79% of the free rows at global route and the
+long write and store paths (100 to 170 um) cannot be repaired there, so
+the floorplan gives rows back where no pin needs them. The SRAMs' top and
+bottom edges carry no pins, and a halo of 0.35 um there instead of 1.2 um
+returns 270 um2, 1.9 points of density. The pin-side halos stay, since the
+SRAM inputs' hold buffers and pin access need them.
+
+The band split stays at trf's rule. The coarse rotator's nets longer than
+a slice need about 38 full-length tracks against 498 usable in the 11.84 um
+north band and 420 on M6 over the SRAMs, so the length does not bind, and
+the placer evens density across the bands whatever their split. A 45% north
+band and a placement density of 0.80 were both worse at global route
+(record 032). The lanes, rotator and store are placed by the placer, as in
+trf, with no fence: the lanes fall under their array columns in the south
+band, the rotator's merge registers in the north band and most of its
+coarse registers in the channels.
+
+The north and south pins keep trf's x positions, widths and layers, so the
+cache's and the array's columns line up as with trf. The west edge keeps
+trf's order (``west_pin_reference``, from ``views/trf.lef``), 165 pins
+spread over 68.58 um (0.41 um apart). The supply grid has trf's straps and
+pitches. The bumps keep their 50 um pitch, centred on the shorter core, so
+each rail's two bump rows stand at y 9.29 and 59.29 um. The spare cells keep
+release 1.3's plan, with the north band's dense box at this die's north
+band (y 57.37 um up).
+
 Long-span control registers
 ---------------------------
 

@@ -88,3 +88,4 @@ Records
 - ``029-release-2.0-signoff.rst``: the clean sign-off and record of both grades for release 2.0, the view checks fixed, power and leakage by Vt
 - ``030-release-2.0.rst``: the release runs of both grades of release 2.0
 - ``031-trf-dense-measure.rst``: level trf-dense measured first: trf's free rows, cell area by unit and region, hold buffers by load, the rotator's wires against the tracks, and a trial at 254 rows through global route
+- ``032-trf-dense-closure.rst``: the trf-dense floorplan kept (pinless SRAM halos, trf's west order), the runs tried and not kept, utilization and density by region of the routed layout
