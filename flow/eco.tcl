@@ -12,6 +12,9 @@ foreach corner {slow fast} {
 }
 read_constraints
 
+# ACCUMULATE STAGES
+balance_stages
+
 # FINDINGS
 proc findings {} {
   return [dict create \

@@ -201,12 +201,19 @@ proc swap_to_slvt {{margin {}}} {
   if {$margin eq {}} {
     set margin $::slvt_swap_margin
   }
+  return [swap_paths_to_slvt $margin]
+}
+
+# The paths that path_args picks (-from, -to), or every path, under the
+# margin.
+proc swap_paths_to_slvt {margin {path_args {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set total 0
   for {set round 1} {$round <= $::slvt_swap_rounds} {incr round} {
     set swapped 0
-    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set ends [find_timing_paths {*}$path_args -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin]
     foreach path_end $ends {
       set points [get_property $path_end points]
 
@@ -256,6 +263,40 @@ proc swap_to_slvt {{margin {}}} {
     if {$swapped == 0} break
   }
   return $total
+}
+
+# ACCUMULATE STAGES
+# Each adder stage's worst routed path must lie within 80 ps of the slowest
+# stage's, that is each stage's worst slack within 80 ps of the others'. A
+# level that sets stage_spread_target (ps) swaps the paths of the stages
+# whose worst slack lies further than that below the fastest stage's to
+# SLVT in the ECO stage, as swap_to_slvt does, with no cell moved or wire
+# changed.
+set stage_spread_target {}
+proc stage_paths {stage} {
+  if {$stage eq "write"} {
+    return [list -from [get_pins {g_lane\[*\].u_lane.u_add.r4_*/CLK}] \
+      -to [get_pins {u_group_*.g_slice\[*\].sram_wdata*/D}]]
+  }
+  return [list -to [get_pins "g_lane\\\[*\\\].u_lane.u_add.${stage}_*/D"]]
+}
+proc balance_stages {} {
+  if {$::stage_spread_target eq {}} return
+  set slacks {}
+  foreach stage {r1 r2 r3 r4 write} {
+    set worst [find_timing_paths {*}[stage_paths $stage] -path_delay max -group_path_count 1]
+    if {![llength $worst]} {
+      error "no timed path in accumulate stage $stage"
+    }
+    dict set slacks $stage [get_property [lindex $worst 0] slack]
+  }
+  set margin [expr {[tcl::mathfunc::max {*}[dict values $slacks]] - $::stage_spread_target}]
+  puts [format "Stage slacks %s ps, target %.1f ps" [dict map {stage slack} $slacks {format %.1f $slack}] $margin]
+  dict for {stage slack} $slacks {
+    if {$slack < $margin} {
+      swap_paths_to_slvt $margin [stage_paths $stage]
+    }
+  }
 }
 
 # GLOBAL ROUTE

@@ -24,3 +24,11 @@ set spare_dense_boxes {
   {40.0 57.37 120.0 68.58 4 1}
   {19.0 0.27 305.64 10.0 12 1}
 }
+
+# ACCUMULATE STAGES
+# Routed, the adder's round stage (r4) comes out 46 ps faster than on trf's
+# layout, with a worst slack of +117.6 ps against +9.2 ps for the add stage
+# (r2), 108.4 ps apart. The ECO stage swaps the slower stages' paths
+# to SLVT until every stage lies within 70 ps of the fastest, 10 ps under
+# the limit of 80 for the extraction.
+set stage_spread_target 70

@@ -5,7 +5,8 @@ Record 031 found the trial at trf's settings 79% full over its free rows at
 global route and 141 ps short, with the long write and store paths beyond
 repair, and the rotator's tracks not binding. The floorplan kept (commit
 550683e) changes two things against the trial and nothing in the RTL, the
-constraints or the flow's stages:
+constraints or the flow's stages, and an ECO step added later balances the
+adder's stages (section Accumulate stages):
 
 - The SRAM halo on the pinless top and bottom edges goes from 1.2 to
   0.35 um (``sram_halo_y``, with ``sram_margin_y`` 0.3 for the row's
@@ -41,12 +42,15 @@ T    none (record 031)                      -141.1    1,033    not routed  not r
 3    halo 0.35 um, HB1xp67 for hold         -19.3     559      +9.6, 11.0  not run           no
 4    halo 0.35 um                           +3.2      1,171    +10.1, 10.5 not run           no
 5    halo, HB1xp67, trf's west order        -8.8      n/a      +0.8, 10.5  -2.7 (15 ends)    no
-6    halo, trf's west order                 -2.1      920      +9.2, 11.0  +12.8, +8.9       yes (commit 550683e)
+6    halo, trf's west order                 -2.1      920      +9.2, 11.0  +12.8, +8.9       550683e, replaced
+7    run 6 with the stages balanced         -2.1      920      +12.3, 11.0 run 033           yes
 ==== ====================================== ========= ======== =========== ================= ====================
 
 Runs 1 to 5 were scratch builds with the settings named and are not
-committed. Run 6 is the committed floorplan, and its final DEF (4ebf3933...)
-is byte-identical to the scratch build of the same settings.
+committed. Run 6 is the floorplan of commit 550683e, and its final DEF
+(4ebf3933...) is byte-identical to the scratch build of the same settings.
+Run 7 is run 6 up to the ECO stage, which then balances the stages (final
+DEF 182acc72...).
 
 - Density 0.80 packs the load unit's cluster tighter over channels 4 and 5,
   where the congestion already sat, and the write paths grow longer around
@@ -64,6 +68,35 @@ is byte-identical to the scratch build of the same settings.
   whose hold chains of six cells, four of them HB1xp67, take 191 ps at SS. The flow's
   two-corner session read +0.8 ps there. It was not kept, and no repair
   uses an ``xp`` cell.
+
+Accumulate stages
+-----------------
+
+Each of the adder's stages must have its worst routed path within 80 ps of
+the slowest stage's, which ``make check-stages`` reads as the stages' worst
+slacks at SS lying within 80 ps of each other. On run 6 they did not:
+
+===== ============== ============== ==============
+Stage trf, run 022   run 6          run 7 (kept)
+===== ============== ============== ==============
+r1    +24.0          +18.5          +49.2
+r2    +10.6          +9.2           +47.0
+r3    +67.7          +56.4          +56.4
+r4    +71.9          +117.6         +117.6
+write +47.8          +47.2          +48.2
+range 61.3 ps        108.4 ps       70.6 ps
+===== ============== ============== ==============
+
+The round stage (r4) came out 46 ps faster than on trf's layout, and the add
+stage (r2) as slow. Slowing r4 would trade nothing for the balance, so the
+ECO stage now speeds the slow stages instead (``balance_stages``, set by
+``stage_spread_target``): before its repairs it times every stage, and the
+paths of each stage whose worst slack lies more than 70 ps below the
+fastest stage's get SLVT cells of the same footprint, slowest cell first,
+as in the threshold plan of trf-1500. No cell moves and no wire changes. On
+run 7 it swapped 166 cells on r1 paths, 482 on r2 paths and 2 on write
+paths, 650 cells or 0.9% of the netlist, and the range fell to 70.6 ps.
+trf and trf-1500 do not set the target and are unchanged.
 
 The layout kept
 ---------------
@@ -89,9 +122,11 @@ Start, scan netlist over the free rows      56.2%        64.2%
 Placed cells after repair over free rows    60.9%        69.6%
 Routed cells over the free rows             68.5%        78.3%
 Routed cells over the core                  50.7%        56.6%
-Routed cells                                71,978       72,555
+Routed cells                                71,978       72,557
 Routed cell area                            11,754 um2   11,764 um2
-Hold buffers, count and area                11,782, 939  12,753, 1,021
+RVT, LVT, SLVT                              79.6, 20.4,  80.1, 19.0,
+                                            0%           0.9%
+Hold buffers, count and area                11,782, 939  12,755, 1,022
 Router violations                           0            0
 =========================================== ============ ============
 
@@ -119,10 +154,9 @@ are 201 (37.8 full-length tracks) against 498 usable tracks in the north
 band, now 11.84 um deep.
 
 Setup by class on the final parasitics is positive in every class, the
-second adder stage (r2, +9.2 ps) and the SRAM read into the lanes (r1,
-+18.5 ps) the closest; the op port +18.5 ps. The ECO stage took setup from
-+3.3 to +9.2 ps and hold from +6.2 to +11.0 ps, and cleared 92 slew misses.
-Its port register gap is 20.3 ps.
+rename dispatch (+12.3 ps), the op port (+18.5 ps) and the rotator's write
+path (+19.0 ps) the closest. The ECO stage took setup from +12.2 to +12.3 ps
+after the stage balance and hold from +4.2 to +11.0 ps.
 
 What was not tried
 ------------------
