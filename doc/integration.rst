@@ -99,6 +99,74 @@ port banks whose enables come from input ports, which take their setup time
 out of the port budgets; its logic leaks 2.4 uW more than trf's. Its drop
 stays within the block's 3% share at its own power, with the same bumps.
 
+Derivatives
+-----------
+
+``trf-dense`` is release 3.0's derivative for a denser core floorplan: the
+same RTL and constraints at 1.4 GHz in a die of trf's width and 90% of its
+area, 305.64 by 68.58 um (20,960.8 um2). A core whose floorplan leaves the
+block 68.58 um of depth takes ``trf-dense``; one that leaves 76.41 um takes
+``trf`` or ``trf-1500``.
+
+============== ========= ======================= ============================== ======================
+Level          Clock     Release, commit         Views                          Sign-off run
+============== ========= ======================= ============================== ======================
+``trf-dense``  1.4 GHz   3.0 (see the README)    ``views/trf-dense/``           033, release run 034
+============== ========= ======================= ============================== ======================
+
+Its views are built by ``make GRADE=trf-dense views`` into
+``build/trf-dense/views`` with trf's file names, and the macro in its LEF is
+again named ``trf``. The SDC is trf's, so the port budgets and the clock are
+the same. Its LEF, Liberty models, SPEF and SDC must not be mixed with
+trf's: they describe the shorter layout.
+
+Pins:
+
+- North and south edges: every cache and array pin has trf's x position,
+  width and layer (M5), so the cache's and the array's columns line up
+  with trf's, and the neighbours' pins need no change. Only the north
+  pins' y moves with the edge, to 68.58 um.
+- West edge: the op, reset and scan pins keep trf's order from south to
+  north on M4, spread over the shorter edge. They lie about 0.41 um apart
+  against 0.46 um on trf, so their y positions differ from trf's and come
+  from ``views/trf-dense/trf.lef``.
+- ``clk`` stays at x 152.832 to 152.856 um on the north edge.
+
+``make GRADE=trf-dense grades-check`` compares the derivative's LEF and pin
+order with ``views/trf.lef`` and ``views/pin_order.txt`` (north and south
+pins' x, width and layer, the west order, the die width, every pin on its
+edge), and sign-off's frozen check holds its pin order to trf's final DEF.
+
+The supply grid keeps trf's straps and pitches. The bumps keep their 50 um
+pitch, with each rail's two bump rows at y 9.29 and 59.29 um, and
+``signoff/trf-dense.toml`` lists the feed points. The figures that differ
+from trf's, from the layout of run 033, in the units of the section Clock:
+
+======================================= ================ ================
+Figure                                  trf              trf-dense
+======================================= ================ ================
+Die                                     305.64 x 76.41   305.64 x 68.58
+Register insertion delay at SS, late    277.7 to 330.1   276.6 to 335.0
+Mean register insertion at SS, late     300.8            303.0
+Register insertion delay at FF, late    166.1 to 207.3   168.2 to 213.6
+Mean register insertion at FF, late     183.8            187.9
+SRAM clock pins at SS, late, mean       247.9            248.0
+Setup slack SS, hold slack FF           +12.9, +9.6 ps   +16.5, +8.9 ps
+Power on the workload                   183.8 mW         183.8 mW
+Logic leakage, typical                  28.2 uW          34.0 uW
+of which SLVT                           0                6.9 uW
+Static drop, VDD and VSS                2.52%, 2.26%     2.84%, 2.31%
+SLVT cells                              0                650 (0.9%)
+======================================= ================ ================
+
+A core that hosts both outlines can keep one clock latency: the mean
+register insertion delays differ by 2 to 4 ps. The derivative's 650 SLVT
+cells sit on the adder's first two stages and balance them against its
+faster round stage (specification, section Derivative trf-dense). They
+leak 6.9 uW. The drop on VDD is 0.3 points higher than trf's, since the
+same power comes from the same bumps over a shorter die, and stays under
+the 2.85% allowed for the block.
+
 Clock
 -----
 
@@ -481,7 +549,8 @@ runs of 1.2.1, 1.3 and 1.3.1 fail on both rows (records 020, 023 and 026).
 Both stand in ``signoff/pending``, each with an own check in its place.
 Release 2.0's 1.5 GHz grade has the same two rows of its own, with their
 causes read again on its layout (run 029), and its release run is recorded
-in record 030.
+in record 030. Release 3.0's derivative ``trf-dense`` has the same two rows
+too, read again on its layout (runs 033 and 034).
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
@@ -497,6 +566,11 @@ Item                             Figure                                         
 ``trf-1500:rtl``                 452 registers unpaired (trf's 447 copies and   Use ``make GRADE=trf-1500 equiv``'s proof, as
                                  the four ``array_b_row`` port registers),      for trf
                                  5,746 next states reported as differing
+``trf-dense:drc:rule/M4.S.2``    234 markers inside the SRAM's abstract, the    As for trf
+                                 same pin and stripe pairs
+``trf-dense:rtl``                446 register copies and 5 RTL registers        Use ``make GRADE=trf-dense equiv``'s proof, as
+                                 unpaired, 5,878 next states reported as        for trf
+                                 differing
 ================================ ============================================== ==============================================
 
 The 1.5 GHz grade also misses two of the project's own clock aims, which no

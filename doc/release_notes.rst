@@ -15,7 +15,8 @@ fill 62.6% of it when it is planned (release 1.1's netlist), and the routed
 cells and SRAMs 70.6% (runs 022 and 025), the spare cells included. Release
 2.0 (trf-1500) changes no RTL: the 1.5 GHz grade closed at release 1.3.1's
 RTL, so it needed no RTL option to add a register, and its routed cells and
-SRAMs fill 71.0% of the core (run 029).
+SRAMs fill 71.0% of the core (run 029). Release 3.0 (trf-dense) changes no
+RTL either and puts the same design in a 305.64 by 68.58 um die.
 
 The RTL is at full size (``LANES`` = 16), with 51,324 synthesized cells in
 release 1.3.1 and 71,978 placed with 1,309 spare cells. The testbench with
@@ -26,6 +27,102 @@ show.
 Each release is named by its commit on ``main``. The releases table, with
 the sign-off and release run of each, is in Palembang-TRF, section
 Releases.
+
+Release 3.0
+-----------
+
+Release 3.0 adds ``trf-dense``, a third layout of release 1.3.1's RTL and
+constraints at 1.4 GHz in a die of trf's width and 90% of its area, for a
+denser core floorplan: 305.64 by 68.58 um, 254 rows, 20,960.8 um2 against
+the goal of at most 21,018.5. ``trf`` (release 1.3.1) and ``trf-1500``
+(release 2.0) are unchanged and rebuilt from main byte for byte, and one
+``make signoff`` builds and signs off all three.
+
+Record 031 measured trf's layout and a trial of the unchanged design at 254
+rows before any fix. The 7.83 um of depth cost 2,393 um2 of free rows, and
+at trf's settings the cells filled 79% of the free rows at global route
+against 68% on trf, and the long write and store paths missed by up to
+184 ps. The coarse rotator's long nets need about 26 to 41 tracks along
+the length against 472 in the trial's north band and 420 on M6 over the
+SRAMs, so the tracks did not bind. Record 032 closed it at the same RTL:
+
+- The SRAM halo on the pinless top and bottom edges is 0.35 um instead of
+  1.2 um, the least that clears the SRAM grid's own halo. It gives back
+  270 um2 of rows, and setup at global route went from -141.1 to -2.1 ps.
+- The west pins keep trf's order, read from trf's LEF, and the north and
+  south pins keep trf's x positions, widths and layers.
+- The ECO stage balances the adder's stages: the round stage came out
+  46 ps faster than on trf, 108 ps from the add stage against the 80 ps
+  allowed, and 650 cells (0.9%) on the slower stages' paths became SLVT of
+  the same footprint, which left them 70.6 ps apart.
+- A smaller hold cell, a denser placement and a deeper north band were
+  tried and not kept.
+
+The derivative fills 78.3% of its free rows routed (trf 68.5%), with
+router violations 0. The specification's subsection Derivative trf-dense
+gives the floorplan and its arithmetic, and the integration notes' section
+Derivatives its pins and views. Its layout, coloured by unit, is
+``runs/images/trf-dense_units.png`` (``make GRADE=trf-dense
+layout-units-image``).
+
+=========================================== =============== =================
+Figure (sign-off unless noted)              trf, 1.3.1      trf-dense, 3.0
+=========================================== =============== =================
+Die                                         305.64 x 76.41  305.64 x 68.58 um
+Die area                                    23,354 um2      20,960.8 um2
+Start, scan netlist and SRAMs over the core 61.0%           68.0%
+Routed cells over the free rows (own)       68.5%           78.3%
+Setup slack, functional, SS                 +12.9 ps        +16.5 ps
+Hold slack, FF                              +9.6 ps         +8.9 ps
+Synthesized cells                           51,324          51,324
+Placed cells (standard cells, no fill)      71,978          72,557
+Cell area                                   11,754 um2      11,764 um2
+RVT, LVT, SLVT share (flow summary)         79.6, 20.4, 0%  80.1, 19.0, 0.9%
+Register clock spread at SS                 51.4 ps         55.7 ps
+Port registers from the mean, functional    16.6 ps         21.4 ps
+Accumulate stage spread (own check)         61.3 ps         70.6 ps
+Static IR drop, VDD and VSS                 2.52%, 2.26%    2.84%, 2.31%
+=========================================== =============== =================
+
+Power on the workload, from sign-off's power check at 1.4 GHz, and the
+leakage by threshold from ``tests/power/units.py`` on its power table, at
+the kit's typical corner:
+
+=================================== ============== =================
+Power                               trf            trf-dense
+=================================== ============== =================
+Total                               183.8 mW       183.8 mW
+SRAMs (with the limits' 1.5 mW)     147.2 mW       147.2 mW
+Logic (total less SRAMs)            36.7 mW        36.7 mW
+Sequential                          16.2 mW        16.2 mW
+Combinational                       12.1 mW        12.5 mW
+Clock network                       8.4 mW         8.0 mW
+Logic leakage, typical              28.2 uW        34.0 uW
+of which RVT                        8.6 uW         8.7 uW
+of which LVT                        19.5 uW        18.4 uW
+of which SLVT                       0              6.9 uW
+=================================== ============== =================
+
+The derivative draws the same power as trf. Its 650 SLVT cells leak
+6.9 uW, a fifth of the logic's leakage, and it has 900 fewer LVT cells.
+The drop on VDD rises by 0.3 points, since the same current comes from the
+same bumps over a shorter die; the worst point sits at the east end's
+last SRAM.
+
+Open at release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+- trf-dense's register clock spread is 55.7 ps at SS against the 40 ps
+  aimed at, and its port registers lie 32.6 ps from the mean in shift, over
+  the project's 30 ps (21.4 ps in the functional mode, where the target
+  applies). Its tree is built as trf's.
+- trf-dense's hold at FF is +8.9 ps, under the ECO stage's own 11 ps
+  margin, on a cache response input (sign-off's bar is met).
+- DRC M4.S.2 and sign-off's RTL check stand in ``signoff/pending`` as
+  ``tool:`` rows of trf-dense too (234 markers, 446 unpaired copies), each
+  read again on its layout, with ``make GRADE=trf-dense drc-sram-check``
+  and ``make GRADE=trf-dense equiv`` standing in.
+- The open items of release 2.0 stand for trf and trf-1500.
 
 Release 2.0
 -----------
@@ -310,10 +407,13 @@ Target                          What it does
 ``make floorplan-check``        Placed design against the floorplan and scan targets
 ``make flow-check``             Unconstrained endpoints, unmatched constraints, macros, supplies, routing and slack
 ``make equiv``                  Equivalence of the synthesized and the final netlist to the RTL
-``make signoff``                From a clean build, both grades one after the other: synthesis, release 1.3 and the metal ECO for trf, every stage for trf-1500, GDS, views, the sign-off command, every own check (100 minutes in run 029)
+``make signoff``                From a clean build, the three levels one after the other: synthesis, release 1.3 and the metal ECO for trf, every stage for trf-1500 and trf-dense, GDS, views, the sign-off command, every own check
 ``make GRADE=trf-1500 ...``     Any target above for the 1.5 GHz grade in ``build/trf-1500``: ``route`` runs every stage, ``signoff-grade`` signs off that grade alone
-``make grades-check``           With ``GRADE=trf-1500``: its LEF and pin order against trf's (``grades-check-bad`` for bad inputs)
-``make path-classes``           Setup at SS by class of path on one stage's database (``CLASS_STAGE``), each class's worst path split into launch, cells, wires, skew and capture
+``make GRADE=trf-dense ...``    The same for the 90%-area derivative in ``build/trf-dense``
+``make grades-check``           With ``GRADE=trf-1500``: its LEF and pin order against trf's; with ``GRADE=trf-dense``: north and south pins, west order and width against trf's (``grades-check-bad`` for bad inputs)
+``make path-classes``           Setup at SS by class of path on one stage's database (``CLASS_STAGE``), each class's worst path split into launch, cells, wires, skew and capture; at ``grt`` the global routes are made again
+``make band-report``            Free rows, cell area by unit, hold buffers by load, the rotator's long wires against the tracks, and with ``BAND_CONGESTION`` the router's congestion, by band and channel of one stage's database (``BAND_STAGE``; ``band-report-bad`` for bad inputs)
+``make grt-image``              The layout after global routing, with the router's congestion map
 ``make views``                  Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
 ``make views-check``            Each view against the layout it came from (``views-check-bad`` for bad inputs)
 ``make clock-report``           Clock entry point and insertion delay at SS and FF
@@ -341,6 +441,11 @@ are not committed. The integration notes say what the views do not.
 ``build/trf-1500/views`` with the same names, and its small ones are
 committed under ``views/trf-1500/`` and held the same way. Its LEF and pin
 order equal trf's, and ``make GRADE=trf-1500 grades-check`` compares them.
+``make GRADE=trf-dense views`` does the same for the derivative into
+``build/trf-dense/views``, committed under ``views/trf-dense/``. Its stage
+and fanout reports are ``build/trf-dense/checks/stages.rpt`` and
+``fanout.rpt`` (``make GRADE=trf-dense checks CHECK_STAGE=final``), and its
+database ``build/trf-dense/final/trf.odb``.
 
 Own checks
 ----------
