@@ -90,3 +90,11 @@ built = "build/trf-dense/views/trf_*.lib"
 [[rebuilt]]
 committed = "views/trf-dense/trf_*.sdc"
 built = "build/trf-dense/views/trf_*.sdc"
+
+[[rebuilt]]
+committed = "views/trf-dense/stages.rpt"
+built = "build/trf-dense/views/stages.rpt"
+
+[[rebuilt]]
+committed = "views/trf-dense/fanout.rpt"
+built = "build/trf-dense/views/fanout.rpt"
