@@ -115,8 +115,10 @@ Level          Clock     Release, commit         Views                          
 ============== ========= ======================= ============================== ======================
 
 Its views are built by ``make GRADE=trf-dense views`` into
-``build/trf-dense/views`` with trf's file names, and the macro in its LEF is
-again named ``trf``. The SDC is trf's, so the port budgets and the clock are
+``build/trf-dense/views`` with trf's file names, the database, the GDS and
+the stage and fanout reports among them, and the macro in its LEF is again
+named ``trf``. The LEF, pin order, Liberty models, SDC and the two reports
+are committed under ``views/trf-dense/``. The SDC is trf's, so the port budgets and the clock are
 the same. Its LEF, Liberty models, SPEF and SDC must not be mixed with
 trf's: they describe the shorter layout.
 
