@@ -65,6 +65,9 @@ Derivatives its pins and views. Its layout, coloured by unit, is
 ``runs/images/trf-dense_units.png`` (``make GRADE=trf-dense
 layout-units-image``).
 
+The figures below come from the clean sign-off of the three levels at
+commit a4041f9 (run 033), whose final DEFs are those of commit 6dc1111.
+
 =========================================== =============== =================
 Figure (sign-off unless noted)              trf, 1.3.1      trf-dense, 3.0
 =========================================== =============== =================

@@ -27,3 +27,16 @@ trf-1500,setup_slack_ns,0.01412
 trf-1500,synth_cells,52203
 trf-1500,timed_endpoints,94759
 trf-1500,wire_length_um,516377
+trf-dense,bench_c_row_efficiency,1
+trf-dense,cell_area_um2,11763.8
+trf-dense,core_area_um2,20795.7
+trf-dense,die_area_um2,20960.8
+trf-dense,excepted_endpoints,0
+trf-dense,exceptions,1
+trf-dense,hold_slack_ns,0.008862
+trf-dense,period_ns,0.714
+trf-dense,power_mw,183.845
+trf-dense,setup_slack_ns,0.016523
+trf-dense,synth_cells,51324
+trf-dense,timed_endpoints,94749
+trf-dense,wire_length_um,540317
