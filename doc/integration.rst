@@ -111,7 +111,7 @@ block 68.58 um of depth takes ``trf-dense``; one that leaves 76.41 um takes
 ============== ========= ======================= ============================== ======================
 Level          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf-dense``  1.4 GHz   3.0 (see the README)    ``views/trf-dense/``           033, release run 034
+``trf-dense``  1.4 GHz   3.0, 9bbc368            ``views/trf-dense/``           033, release run 034
 ============== ========= ======================= ============================== ======================
 
 Its views are built by ``make GRADE=trf-dense views`` into

@@ -31,7 +31,8 @@ Releases.
 Release 3.0
 -----------
 
-Release 3.0 adds ``trf-dense``, a third layout of release 1.3.1's RTL and
+Release 3.0 is commit 9bbc368 (sign-off run 033 on commit a4041f9, release
+run 034). It adds ``trf-dense``, a third layout of release 1.3.1's RTL and
 constraints at 1.4 GHz in a die of trf's width and 90% of its area, for a
 denser core floorplan: 305.64 by 68.58 um, 254 rows, 20,960.8 um2 against
 the goal of at most 21,018.5. ``trf`` (release 1.3.1) and ``trf-1500``

@@ -90,3 +90,4 @@ Records
 - ``031-trf-dense-measure.rst``: level trf-dense measured first: trf's free rows, cell area by unit and region, hold buffers by load, the rotator's wires against the tracks, and a trial at 254 rows through global route
 - ``032-trf-dense-closure.rst``: the trf-dense floorplan kept (pinless SRAM halos, trf's west order), the runs tried and not kept, utilization and density by region of the routed layout
 - ``033-release-3.0-signoff.rst``: the clean sign-off and record of the three levels for release 3.0, one clean clone a level, trf-dense's checks and own checks, the layouts' hashes
+- ``034-release-3.0.rst``: the release runs of the three levels of release 3.0
