@@ -36,5 +36,28 @@ mutants, and frozen: 1 of 1 on trf-dense (pin order against trf's final
 DEF), 3 of 3 on trf-1500 and 14 of 14 on trf against release 1.3's. The
 check lines of the three runs are in ``runs/reports/034-release.txt``.
 
-CI was not run on the release commit itself; the README, section Status,
-gives the run on the commit that holds this record.
+``make signoff``
+----------------
+
+Run 033 ran each level's part of ``make signoff`` in a clone of its own.
+``make signoff SIGNOFF_FLAGS=--record`` itself, the three levels one after
+the other in one clean clone of commit 9bbc368 with an empty home folder,
+ran from 01:19 to 03:13 (114 minutes, beside the release runs and CI) and
+gave the same::
+
+    SIGNOFF OPEN trf (not signed off): 28 passed; open: rtl, drc; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN trf-1500 (not signed off): 28 passed; open: rtl, drc; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN trf-dense (not signed off): 28 passed; open: rtl, drc; not applicable: antenna, levels, faults, record
+
+with the same final DEFs (4487cc79..., b8d7b0dd17cd..., 182acc720fa8...),
+``runs/signoff.csv`` unchanged, every own check passing and 152 bad inputs
+rejected over the three levels.
+
+CI
+--
+
+CI was not run on the release commit itself. On commit 7e261fb, which
+holds this record without its last two sections, ``.ci/run`` in a clean
+clone with only ``PATH`` and an empty home folder in its environment
+passed 34 of 34 steps in 27 minutes, trf-dense's flow, checks, views,
+grade comparison, band report and early sign-off among them.
