@@ -124,9 +124,11 @@ module trf_rename (
   assign load_group = (role[head_tile_c] || queued_mma_c[head_tile_c]) ? any_free_1 : !any_free_0;
 
   // C is placed opposite A. A C that already lies in A's group moves to a fresh
-  // tile in the other group when one is free and no MMA in flight writes it.
+  // tile in the other group when one is free, also while an earlier MMA still
+  // writes it, since the sequencer's row spacing orders each row's read after
+  // the earlier write-back.
   assign a_group = a_mapped && a_phys[3];
-  assign c_move = t_mapped && a_mapped && t_phys[3] == a_phys[3] && (a_group ? any_free_0 : any_free_1) && wr_count[t_phys] == 3'd0;
+  assign c_move = t_mapped && a_mapped && t_phys[3] == a_phys[3] && (a_group ? any_free_0 : any_free_1);
   assign c_alloc = !t_mapped || c_move;
   assign c_group = a_group ? !any_free_0 : any_free_1;
 

@@ -260,8 +260,17 @@ module trf_sequencer #(
   logic a_first;
   logic a_last;
 
+  // A pass that reads A and C from one group sends its last A row only once
+  // every C read of its own is done, so that the pass after it meets at most
+  // one of them.
+  logic a_shared;
+  logic a_held;
+
+  assign a_shared = !entry_a_zero[head] && !entry_c_zero[head] && entry_a_phys[head][3] == entry_c_rd_phys[head][3];
+  assign a_held = a_shared && a_row == entry_last_row[head] && delay_valid != '0;
+
   assign a_start_now = entry_start_ok[head] && !ld_busy[entry_c_wr_phys[head][3]];
-  assign a_ready = entry_valid[head] && entry_b_loaded[head] && (a_started || a_start_now) && a_space_free && a_row_free;
+  assign a_ready = entry_valid[head] && entry_b_loaded[head] && (a_started || a_start_now) && a_space_free && a_row_free && !a_held;
   assign a_group = entry_a_phys[head][3];
   assign a_issue = a_ready && (entry_a_zero[head] || !c_use[a_group]);
   assign a_first = a_issue && !a_started;
