@@ -4,7 +4,7 @@ Palembang-TRF design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. Every row below is a fault shown with a
 failing case, and the specification now carries its fix. No target was eased.
-Rows R1 to R12 come from that review. Rows A1 to A5 are faults found later
+Rows R1 to R12 come from that review. Rows A1 to A7 are faults found later
 in the hazard and placement rules, each with its failing case. Rows D1 to D4
 come from the review of the plan for the derivative ``trf-dense`` (90% of
 trf's area at trf's width).
@@ -172,6 +172,26 @@ its reference model and its models of the cache and the array.
      - A B row goes to a buffer only after the sums of every A row that named
        it have returned (the interface specification, section Array port).
      - ``test=cases``, case (e), short passes that each bring a new B.
+   * - A6
+     - High
+     - Two accumulators alternating over sources loaded into their own group
+       (a kernel after ``ZEROALL``, whose role bits put the first sources in
+       group 1 and the accumulators in group 0). The move waited for no pass
+       in flight on C, and the previous pass on the same C was always in
+       flight, so every pass from the third on ran in place at half rate.
+     - The move no longer waits for passes in flight. Same-C chaining orders
+       each row's read of the old C after its write-back.
+     - ``test=kernels``, at 16 and 4 lanes, with ``ZEROALL``, eight ``ZERO``
+       ops or a ``CFG`` between the kernels.
+   * - A7
+     - Medium
+     - Both accumulators of that kernel moved back to back. The second moving
+       pass ended on 10 A rows back to back, and the pass after it met their
+       10 C reads and sent one row 11 cycles after the one before.
+     - A moving or fallback pass sends its last A row only once the C
+       pipeline is empty, so the next pass meets one row's C reads at most.
+     - ``test=kernels``, which checks the pass after each move and the span
+       of each moving pass.
    * - D1
      - High
      - The plan gave about 72% routed density over the core less the SRAMs.

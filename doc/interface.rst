@@ -196,7 +196,8 @@ samples them at the end of that cycle. The A and B channels have no ready.
 
 The block keeps these rules, and the array may rely on them:
 
-- A B phase sends rows 0 to 15 of one buffer in order.
+- A B phase sends rows 0 to 15 of one buffer in order. B phases do not
+  overlap: all 16 rows of one are sent before row 0 of the next.
 - An A row names a buffer only after all 16 rows of that buffer's latest B phase
   have been sent.
 - A B row is sent to a buffer only after the sum of every A row that named the
@@ -216,15 +217,31 @@ Throughput
 ~~~~~~~~~~
 
 With the B phase skipped, A in one group and C in the other, a pass sends one A
-row every 16/``LANES`` cycles. Consecutive passes follow with no gap when their
-operands are ready. A ``LOAD`` into a tile of the group that A is read from
-runs under a pass.
+row every 16/``LANES`` cycles. Consecutive passes that skip their B phase
+follow with no gap when their operands are ready, except that A row r of a
+pass goes out at least 16/``LANES`` + 6 cycles after A row r of the pass
+before. Passes therefore start max(rows x 16/``LANES``, 16/``LANES`` + 6)
+cycles apart, and passes of fewer than 7 rows at 16 lanes (4 at 8 lanes, 3 at
+4 lanes) leave gaps even when their operands are ready. A B phase reads its
+16 rows in read slots that the passes leave free, and at 16 lanes a full-rate
+pass leaves none. A ``LOAD`` into a tile of the group that A is read from runs
+under a pass.
 
-A C that lies in A's group is moved to the other group by its next ``MMA``,
-which runs at half rate because it reads A and the old C from one group. The
+A C that lies in A's group is moved to a free tile of the other group by its
+next ``MMA``, also while earlier passes on that C are still in flight. The
+moving pass reads A and the old C from one group, so it runs at about half
+rate and sends its A rows in bursts. At 16 lanes it sends 11 rows back to back
+and then none while their C reads take the port. At 4 lanes it sends rows 4
+cycles apart, about three at a time, with gaps of 15 cycles. Its last A row
+goes out only once its other C reads are done. A moving pass of 16 rows takes
+at most 29 x 16/``LANES`` + 21 cycles from its first A row to its last. The
 pass after it may fill the idle read slots of the moving pass and then wait
 for that pass's last C read, so one of its A rows can come up to 10 cycles
 after the one before. Every later pass on that C runs at full rate.
+
+When the other group has no free tile, C stays in A's group and the pass runs
+in place in the same bursts, within the same bounds. The next ``MMA`` on that
+C tries the move again.
 
 SRAM accesses
 -------------

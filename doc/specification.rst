@@ -142,12 +142,16 @@ opposite groups:
   zero too, C goes to group 1.
 - Either of the above takes the other group only when its own has no free tile.
   With no free tile in either group, dispatch waits.
-- Accumulator migration. When an ``MMA`` finds C in A's group, a tile is free in
-  the other group and no pass in flight writes C, the ``MMA`` renames C to that
-  free tile. It reads the old C and writes the new one, and the old tile is
-  freed like any other. Only this pass runs at half rate.
-- Fallback. An ``MMA`` whose A and C still share a group is correct. Its A reads
-  and C reads alternate on one read port, so it runs at half rate.
+- Accumulator migration. When an ``MMA`` finds C in A's group and a tile is
+  free in the other group, the ``MMA`` renames C to that free tile. This holds
+  also while earlier passes on C are still in flight, because the row spacing
+  of same-C chaining (see Hazards) puts the read of each row after the earlier
+  pass's write-back of it. The pass reads the old C and writes the new one,
+  and the old tile is freed like any other once its last write-back and read
+  are done. Only this pass runs at about half rate.
+- Fallback. With no free tile in the other group, C stays where it is and the
+  ``MMA`` is correct. Its A reads and C reads share one read port, so it runs
+  at about half rate, and the next ``MMA`` on that C tries the move again.
 
 The usual kernel thus loads sources into group 0 while its passes write group
 1, and the load and the pass never share a write port.
@@ -238,7 +242,24 @@ slots that no reservation holds go to the other users in this order:
 4. store rows.
 
 A store reads in the slots left over. While passes keep both read ports busy
-every cycle it waits for a gap between them. Write slots go to C write-backs,
+every cycle it waits for a gap between them.
+
+A moving or fallback pass reads A and C through one port, and its reserved C
+reads take that port from its own later A rows, so its A rows come in bursts
+(at 16 lanes, 11 back to back and then none until their C reads are done).
+Its last A row waits until the C pipeline holds no reservation at all. The
+pass after it then meets only the S reserved reads of that row, 11 cycles
+after it, so at most one of its A rows comes late. That row comes 2, 3 and 7
+cycles after the row before at 16, 8 and 4 lanes.
+
+The span of such a pass, from its first A row to its last, is bounded for a
+16-row pass. Up to the end of row 14 every cycle is one of row 0 to 14's 15 x S
+issue cycles, a C read of rows 0 to 13 (at most 14 x S), or a C read of the
+pass before (at most 10, since those were reserved before its first row). The
+last row then waits at most 11 cycles for the C pipeline to drain. The span is
+therefore at most 29 x S + 21 cycles (50, 79 and 137 at 16, 8 and 4 lanes).
+Row spacing of same-C chaining never adds to it for 16 rows, because row r of
+the pass before went out at least 16 x S cycles earlier. Write slots go to C write-backs,
 which are reserved, or to the load unit, which the write-port rule keeps apart
 from them.
 
