@@ -225,7 +225,10 @@ cycles apart, and passes of fewer than 7 rows at 16 lanes (4 at 8 lanes, 3 at
 4 lanes) leave gaps even when their operands are ready. A B phase reads its
 16 rows in read slots that the passes leave free, and at 16 lanes a full-rate
 pass leaves none. A ``LOAD`` into a tile of the group that A is read from runs
-under a pass.
+under a pass. A pass does not start while a ``LOAD`` into the group that its C
+is written to has rows still to write, even a ``LOAD`` that came after the
+``MMA``, so such a ``LOAD`` holds back the pass's first A row until its last
+row is written.
 
 A C that lies in A's group is moved to a free tile of the other group by its
 next ``MMA``, also while earlier passes on that C are still in flight. The
