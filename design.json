@@ -51,7 +51,8 @@
       "+test=cases",
       "+test=ready",
       "+test=reset",
-      "+test=sram"
+      "+test=sram",
+      "+test=kernels"
     ]
   },
   "spec": "doc/specification.rst",

@@ -126,6 +126,14 @@ module trf_tb;
   int unsigned zeroall_count;
   int unsigned zeroall_busy;       // ZEROALL accepted while requests, store rows and A rows are due
 
+  // kernel runs
+  bit kernel_watch;
+  int unsigned kernel_a_seq[$];
+  int kernel_a_row[$];
+  longint unsigned kernel_a_cycle[$];
+  int kernel_c[int unsigned];      // C tile of each MMA, by op
+  bit kernel_c_zero[int unsigned]; // C was zero when the MMA was accepted
+
   // PORT MONITOR
 
   function automatic void check_reset_outputs();
@@ -203,6 +211,10 @@ module trf_tb;
         if (model.requests.size() != 0 && model.stores.size() != 0 && model.a_rows.size() != 0)
           zeroall_busy++;
       end
+      if (kernel_watch && op_data[3:0] == OP_MMA) begin
+        kernel_c[op_seq] = int'(op_data[6:4]);
+        kernel_c_zero[op_seq] = model.zero[int'(op_data[6:4])];
+      end
       model.execute(op_data, op_seq);
       op_seq++;
       last_op_cycle = cycle;
@@ -257,6 +269,11 @@ module trf_tb;
       if (spacing_watch) begin
         spacing_seq.push_back(item.seq);
         spacing_cycle.push_back(cycle);
+      end
+      if (kernel_watch && expected) begin
+        kernel_a_seq.push_back(item.seq);
+        kernel_a_row.push_back(item.row);
+        kernel_a_cycle.push_back(cycle);
       end
     end
     if (array_b_valid === 1'b1)
@@ -1642,6 +1659,301 @@ module trf_tb;
     check_tiles();
   endtask
 
+  // KERNELS
+
+  localparam int C_READ_DELAY = ARRAY_LATENCY;       // A row on the port to its C read at the SRAM pins
+  localparam int C_WRITE_DELAY = ARRAY_LATENCY + 6;  // A row on the port to its C write-back at the SRAM pins
+  localparam int KERNEL_1_PASSES = 8;
+  localparam int KERNEL_2_PASSES = 16;
+
+  typedef struct {
+    int unsigned seq;
+    int first;                     // index of its first A row
+    int c;
+    bit c_zero;
+    int read_tile;                 // physical tile, -1 none, -2 more than one
+    int write_tile;
+    bit moved;
+  } pass_t;
+
+  function automatic logic [63:0] kernel_base(int kernel, int k);
+    return 64'h0000_0000_0030_0000 + 64'(kernel) * 64'h1_0000 + 64'(k) * 64'h400;
+  endfunction
+
+  // Physical tiles whose row is at the read or write pins of either group in
+  // that cycle, one bit each.
+  function automatic logic [15:0] tiles_at_pins(bit write, longint unsigned when, int row);
+    logic [15:0] tiles;
+    longint unsigned key;
+    int address;
+    tiles = '0;
+    for (int g = 0; g < 2; g++) begin
+      key = 2 * when + longint'(g);
+      if (write ? pin_writes.exists(key) : pin_reads.exists(key)) begin
+        address = write ? pin_writes[key] : pin_reads[key];
+        if (address % 16 == row)
+          tiles[8 * g + address / 16] = 1'b1;
+      end
+    end
+    return tiles;
+  endfunction
+
+  function automatic int single_tile(logic [15:0] tiles);
+    if (tiles == '0)
+      return -1;
+    if ($countones(tiles) > 1)
+      return -2;
+    for (int p = 0; p < 16; p++)
+      if (tiles[p])
+        return p;
+    return -1;
+  endfunction
+
+  // The C read and write-back of each A row and step sit at fixed cycles
+  // after the row leaves the port, so a pass's C tiles are the ones at the
+  // pins in all of those cycles.
+  function automatic void find_c_tiles(ref pass_t pass);
+    logic [15:0] read_tiles;
+    logic [15:0] write_tiles;
+    int i;
+    read_tiles = '1;
+    write_tiles = '1;
+    for (int k = 0; k < 16; k++) begin
+      i = pass.first + k;
+      for (int s = 0; s < step; s++) begin
+        read_tiles &= tiles_at_pins(1'b0, kernel_a_cycle[i] + longint'(C_READ_DELAY + s), kernel_a_row[i]);
+        write_tiles &= tiles_at_pins(1'b1, kernel_a_cycle[i] + longint'(C_WRITE_DELAY + s), kernel_a_row[i]);
+      end
+    end
+    pass.read_tile = single_tile(read_tiles);
+    pass.write_tile = single_tile(write_tiles);
+  endfunction
+
+  function automatic longint unsigned a_cycle(pass_t pass, int k);
+    return kernel_a_cycle[pass.first + k];
+  endfunction
+
+  // Rate checks on the passes of one kernel from the third on. A moving
+  // pass may run at half rate, and the pass after it may lose up to 10
+  // cycles on one row while it waits for the moving pass's last C read.
+  function automatic int check_kernel(string name, int kernel, pass_t passes[$], int first, int count);
+    int moves[8];
+    int total;
+    int late;
+    int first_late;
+    longint unsigned gap;
+    longint unsigned longest;
+    longint unsigned first_gap;
+    longint unsigned span;
+    pass_t pass;
+    string label;
+    string failures[$];
+    int failing[$];                // pass numbers, from 1
+    string others;
+
+    moves = '{default: 0};
+    total = 0;
+    for (int p = first; p < first + count; p++)
+      if (passes[p].moved) begin
+        moves[passes[p].c]++;
+        total++;
+      end
+    for (int c = 0; c < 8; c++)
+      if (moves[c] > 1)
+        report_error($sformatf("kernels %s: kernel %0d moves C T%0d %0d times", name, kernel, c, moves[c]));
+
+    for (int p = first + 2; p < first + count; p++) begin
+      pass = passes[p];
+      label = $sformatf("kernels %s: kernel %0d pass %0d (op %0d, C T%0d)", name, kernel, p - first + 1, pass.seq,
+                        pass.c);
+      late = 0;
+      first_late = -1;
+      longest = 0;
+      first_gap = 0;
+      for (int k = 0; k < 16; k++) begin
+        gap = k == 0 ? a_cycle(pass, 0) - a_cycle(passes[p - 1], 15) : a_cycle(pass, k) - a_cycle(pass, k - 1);
+        if (gap > longest)
+          longest = gap;
+        if (gap != longint'(step)) begin
+          late++;
+          if (first_late < 0) begin
+            first_late = k;
+            first_gap = gap;
+          end
+        end
+      end
+      span = a_cycle(pass, 15) - a_cycle(pass, 0);
+
+      if (pass.moved) begin
+        if (span > longint'(2 * 15 * step))
+          failures.push_back($sformatf("%s moves C and sends its A rows over %0d cycles, more than %0d", label, span,
+                                       2 * 15 * step));
+      end else if (passes[p - 1].moved) begin
+        if (late > 1 || longest > 10)
+          failures.push_back({label, $sformatf(" follows a moving pass and has %0d late A rows,", late),
+                              $sformatf(" the longest %0d cycles after the one before, expected one of at most 10",
+                                        longest)});
+      end else if (late != 0) begin
+        failures.push_back({label, $sformatf(" has %0d of 16 A rows off rate, first row %0d in cycle %0d,", late,
+                                             first_late, a_cycle(pass, first_late)),
+                            $sformatf(" %0d cycles after the one before, expected %0d", first_gap, step),
+                            $sformatf(" (longest gap %0d, rows over %0d cycles)", longest, span)});
+      end
+      if (failures.size() > failing.size())
+        failing.push_back(p - first + 1);
+    end
+
+    // Three failing passes are shown in full, the others only by number.
+    others = "";
+    foreach (failures[f])
+      if (f < 3)
+        report_error(failures[f]);
+      else
+        others = {others, $sformatf(" %0d", failing[f])};
+    if (failures.size() > 3)
+      report_error($sformatf("kernels %s: kernel %0d, passes%s fail the rate checks as well", name, kernel, others));
+    $display("kernels %s: kernel %0d, %0d passes, %0d moves, %0d of %0d passes from the third on fail the rate checks",
+             name, kernel, count, total, failures.size(), count - 2);
+    return total;
+  endfunction
+
+  function automatic void check_kernels(string name);
+    pass_t passes[$];
+    pass_t pass;
+    int last_tile[8];
+    int moves_1;
+    int moves_2;
+    int rows;
+    longint unsigned first;
+    longint unsigned last;
+    real rate;
+    string source;
+
+    // passes from the A rows on the port
+    for (int i = 0; i < kernel_a_seq.size(); i++)
+      if (i == 0 || kernel_a_seq[i] != kernel_a_seq[i - 1]) begin
+        pass.seq = kernel_a_seq[i];
+        pass.first = i;
+        passes.push_back(pass);
+      end
+    if (passes.size() != KERNEL_1_PASSES + KERNEL_2_PASSES || kernel_a_seq.size() != 16 * passes.size()) begin
+      report_error($sformatf("kernels %s: %0d A rows in %0d passes, expected %0d passes of 16 rows", name,
+                             kernel_a_seq.size(), passes.size(), KERNEL_1_PASSES + KERNEL_2_PASSES));
+      return;
+    end
+    if (pin_conflicts != 0)
+      report_error($sformatf("kernels %s: %0d SRAM accesses of no group or with addresses that differ within a group",
+                             name, pin_conflicts));
+
+    // C tiles at the SRAM pins
+    last_tile = '{default: -1};
+    for (int p = 0; p < passes.size(); p++) begin
+      pass = passes[p];
+      pass.c = kernel_c[pass.seq];
+      pass.c_zero = kernel_c_zero[pass.seq];
+      find_c_tiles(pass);
+      if (pass.write_tile < 0)
+        report_error($sformatf("kernels %s: pass of op %0d has no single tile that takes its C write-backs", name,
+                               pass.seq));
+      if (pass.c_zero && pass.read_tile != -1)
+        report_error($sformatf("kernels %s: pass of op %0d reads a zero C", name, pass.seq));
+      else if (!pass.c_zero && pass.read_tile < 0)
+        report_error($sformatf("kernels %s: pass of op %0d has no single tile that its C rows are read from", name,
+                               pass.seq));
+      else if (!pass.c_zero && pass.read_tile != last_tile[pass.c])
+        report_error($sformatf("kernels %s: pass of op %0d reads C T%0d from P%0d, last written to P%0d", name,
+                               pass.seq, pass.c, pass.read_tile, last_tile[pass.c]));
+      pass.moved = !pass.c_zero && pass.read_tile >= 0 && pass.write_tile >= 0 && pass.read_tile != pass.write_tile;
+      last_tile[pass.c] = pass.write_tile;
+      passes[p] = pass;
+      if (pass.c_zero)
+        source = "zero";
+      else
+        source = $sformatf("read from P%0d", pass.read_tile);
+      if (pass.moved)
+        source = {source, ", moved"};
+      $display("kernels %s: op %0d, C T%0d %s, written to P%0d, A rows in cycles %0d to %0d", name, pass.seq, pass.c,
+               source, pass.write_tile, a_cycle(pass, 0), a_cycle(pass, 15));
+    end
+
+    moves_1 = check_kernel(name, 1, passes, 0, KERNEL_1_PASSES);
+    moves_2 = check_kernel(name, 2, passes, KERNEL_1_PASSES, KERNEL_2_PASSES);
+
+    // C rows of kernel 2's passes 3 to 16, up to their last write-back
+    rows = 16 * (KERNEL_2_PASSES - 2);
+    first = a_cycle(passes[KERNEL_1_PASSES + 2], 0);
+    last = a_cycle(passes[passes.size() - 1], 15) + longint'(C_WRITE_DELAY + step - 1);
+    rate = real'(rows) / real'(last - first) * real'(step);
+    $display("kernels %s: kernel 2 writes %0d C rows from cycle %0d to cycle %0d", name, rows, first, last);
+    $display("FIGURE kernels_%s_c_row_rate %0.4f", name, rate);
+    $display("FIGURE kernels_%s_moves_kernel_1 %0d", name, moves_1);
+    $display("FIGURE kernels_%s_moves_kernel_2 %0d", name, moves_2);
+  endfunction
+
+  // Two kernels of 16-row passes that share one B and rotate A over four
+  // tiles, with the load of the A three passes ahead behind each MMA. T4 and
+  // T5 were kernel 1's accumulators, so kernel 2 loads them into group 1 and
+  // places its own accumulators in group 0, beside its later sources. Those
+  // accumulators have to move.
+  task automatic test_kernels();
+    string separators[3] = '{"zeroall", "zero", "cfg"};
+    set_latency(12, 12);
+
+    foreach (separators[n]) begin
+      reset_dut();
+      kernel_a_seq.delete();
+      kernel_a_row.delete();
+      kernel_a_cycle.delete();
+      kernel_c.delete();
+      kernel_c_zero.delete();
+      pin_reads.delete();
+      pin_writes.delete();
+      pin_conflicts = 0;
+      kernel_watch = 1'b1;
+      pin_watch = 1'b1;
+
+      // kernel 1
+      send(op_load(6, kernel_base(0, 0), 32'd64));
+      for (int k = 0; k < 3; k++)
+        send(op_load(k, kernel_base(0, 1 + k), 32'd64));
+      for (int p = 0; p < KERNEL_1_PASSES; p++) begin
+        send(op_mma(4 + p % 2, p % 4, 6));
+        if (p + 3 < KERNEL_1_PASSES)
+          send(op_load((p + 3) % 4, kernel_base(0, 4 + p), 32'd64));
+      end
+
+      // The CFG waits for kernel 1 in any case, so the stores before it
+      // cost kernel 2 nothing and keep kernel 1's accumulators checked.
+      case (separators[n])
+        "zeroall": send(op_zeroall());
+        "zero":
+          for (int t = 0; t < 8; t++)
+            send(op_zero(t));
+        default: begin
+          send(op_store(4, kernel_base(2, 0), 32'd64));
+          send(op_store(5, kernel_base(2, 1), 32'd64));
+          send_shapes(16, 64);
+        end
+      endcase
+
+      // kernel 2
+      send(op_load(2, kernel_base(1, 0), 32'd64));
+      for (int k = 0; k < 3; k++)
+        send(op_load(4 + k, kernel_base(1, 1 + k), 32'd64));
+      for (int p = 0; p < KERNEL_2_PASSES; p++) begin
+        send(op_mma(p % 2, 4 + p % 4, 2));
+        if (p + 3 < KERNEL_2_PASSES)
+          send(op_load(4 + (p + 3) % 4, kernel_base(1, 4 + p), 32'd64));
+      end
+
+      wait_idle();
+      kernel_watch = 1'b0;
+      pin_watch = 1'b0;
+      check_kernels(separators[n]);
+      check_tiles();
+    end
+  endtask
+
   // MAIN
 
   initial begin
@@ -1676,6 +1988,7 @@ module trf_tb;
       "ready": test_ready();
       "reset": test_reset();
       "sram": test_sram();
+      "kernels": test_kernels();
       default: report_error($sformatf("unknown test %s", test));
     endcase
     finish_bench();
@@ -1692,3 +2005,45 @@ module trf_tb;
   end
 
 endmodule
+
+// SRAM PIN MONITOR
+
+// Each SRAM counts its own clock edges, which match the bench's cycle count
+// and avoid a race with the bench's update of it at the same edge.
+module trf_sram_pins (
+  input logic       rclk,
+  input logic       ren,
+  input logic [6:0] raddr,
+  input logic       wclk,
+  input logic       wen,
+  input logic [6:0] waddr
+);
+  import trf_tb_pkg::*;
+
+  int group;
+  longint unsigned read_edges;
+  longint unsigned write_edges;
+
+  initial group = sram_group($sformatf("%m"));
+
+  always @(posedge rclk) begin
+    read_edges++;
+    if (pin_watch && ren === 1'b1)
+      note_sram_pins(group, 1'b0, read_edges, raddr);
+  end
+
+  always @(posedge wclk) begin
+    write_edges++;
+    if (pin_watch && wen === 1'b1)
+      note_sram_pins(group, 1'b1, write_edges, waddr);
+  end
+endmodule
+
+bind fakeregfile_128x64 trf_sram_pins u_pins (
+  .rclk  (rclk),
+  .ren   (ren_in),
+  .raddr (raddr_in),
+  .wclk  (wclk),
+  .wen   (wen_in),
+  .waddr (waddr_in)
+);
