@@ -1665,6 +1665,7 @@ module trf_tb;
   localparam int C_WRITE_DELAY = ARRAY_LATENCY + 6;  // A row on the port to its C write-back at the SRAM pins
   localparam int KERNEL_1_PASSES = 8;
   localparam int KERNEL_2_PASSES = 16;
+  localparam int KERNEL_LOADS = KERNEL_1_PASSES + KERNEL_2_PASSES + 2;  // 4 + passes - 3 in each kernel
 
   typedef struct {
     int unsigned seq;
@@ -1733,22 +1734,70 @@ module trf_tb;
     return kernel_a_cycle[pass.first + k];
   endfunction
 
-  // Rate checks on the passes of one kernel from the third on. A moving
-  // pass may run at half rate, and the pass after it may lose up to 10
-  // cycles on one row while it waits for the moving pass's last C read.
+  // C write-back slots of the kernel passes, by 2 x cycle + group. Every
+  // other write at the pins is a load row.
+  bit kernel_writebacks[longint unsigned];
+
+  function automatic bit load_row_at_pins(int group, longint unsigned when);
+    longint unsigned key;
+    key = 2 * when + longint'(group);
+    return pin_writes.exists(key) && !kernel_writebacks.exists(key);
+  endfunction
+
+  function automatic int write_group(pass_t pass);
+    return pass.write_tile / 8;
+  endfunction
+
+  function automatic longint unsigned last_writeback(pass_t pass);
+    return a_cycle(pass, 15) + longint'(C_WRITE_DELAY + step - 1);
+  endfunction
+
+  // A pass is granted its first A read only once no LOAD into its C group has
+  // rows to write, and the load unit counts a row written at the end of the
+  // cycle W in which it is at the write pins. The read is granted in W + 1 at
+  // the earliest, is at the pins in W + 2 and on the port in W + 5. Load rows
+  // therefore never reach C's group in the 4 cycles before a pass's first A
+  // row, and a pass held back only by a LOAD sends that row in exactly W + 5.
+  localparam int LOAD_WAIT = 5;
+
+  // No load row in C's group from the grant of the first A row to the last
+  // write-back. A LOAD accepted after the grant sends no request before then.
+  function automatic void check_write_port(string name, pass_t pass);
+    int group;
+    group = write_group(pass);
+    for (longint unsigned t = a_cycle(pass, 0) - longint'(LOAD_WAIT - 1); t <= last_writeback(pass); t++)
+      if (load_row_at_pins(group, t)) begin
+        report_error($sformatf("kernels %s: load row written to group %0d in cycle %0d during the pass of op %0d %s",
+                               name, group, t, pass.seq,
+                               $sformatf("(first A row in cycle %0d, last C write-back in cycle %0d)", a_cycle(pass, 0),
+                                         last_writeback(pass))));
+        return;
+      end
+  endfunction
+
+  // Rate checks on the passes of one kernel from the third on. Each pass
+  // starts one row time after the pass before, unless a LOAD into its C group
+  // holds it back. A moving pass sends its rows in bursts within
+  // 29 x 16/LANES + 21 cycles, and the pass after it may lose up to 10 cycles
+  // on one row while it waits for the moving pass's last C read.
   function automatic int check_kernel(string name, int kernel, pass_t passes[$], int first, int count);
     int moves[8];
     int total;
     int late;
     int first_late;
+    int group;
+    int failed;
+    int reported;
     longint unsigned gap;
     longint unsigned longest;
     longint unsigned first_gap;
     longint unsigned span;
+    longint unsigned held;
+    longint unsigned move_span;
     pass_t pass;
     string label;
     string failures[$];
-    int failing[$];                // pass numbers, from 1
+    int failing[$];                // pass of each failure, from 1
     string others;
 
     moves = '{default: 0};
@@ -1762,16 +1811,43 @@ module trf_tb;
       if (moves[c] > 1)
         report_error($sformatf("kernels %s: kernel %0d moves C T%0d %0d times", name, kernel, c, moves[c]));
 
+    move_span = longint'(29 * step + 21);
+    failed = 0;
     for (int p = first + 2; p < first + count; p++) begin
       pass = passes[p];
       label = $sformatf("kernels %s: kernel %0d pass %0d (op %0d, C T%0d)", name, kernel, p - first + 1, pass.seq,
                         pass.c);
+      reported = failures.size();
+
+      // start of the pass
+      gap = a_cycle(pass, 0) - a_cycle(passes[p - 1], 15);
+      if (gap != longint'(step)) begin
+        group = write_group(pass);
+        held = 0;
+        for (longint unsigned t = a_cycle(pass, 0) - 1; t > a_cycle(passes[p - 1], 15) && held == 0; t--)
+          if (load_row_at_pins(group, t))
+            held = t;
+        if (gap > longint'(step) && held != 0 && a_cycle(pass, 0) - held <= longint'(LOAD_WAIT))
+          $display({label, $sformatf(" waits %0d cycles for LOADs into group %0d,", gap - longint'(step), group),
+                    $sformatf(" first A row in cycle %0d, %0d after the last load row", a_cycle(pass, 0),
+                              a_cycle(pass, 0) - held)});
+        else if (held != 0)
+          failures.push_back({label, $sformatf(" sends its first A row %0d cycles after the pass before,", gap),
+                              $sformatf(" expected %0d, or %0d after the last load row into group %0d", step,
+                                        LOAD_WAIT, group),
+                              $sformatf(" (cycle %0d), not %0d", held, a_cycle(pass, 0) - held)});
+        else
+          failures.push_back({label, $sformatf(" sends its first A row %0d cycles after the pass before,", gap),
+                              $sformatf(" expected %0d, with no load row into group %0d in between", step, group)});
+      end
+
+      // rows 1 to 15
       late = 0;
       first_late = -1;
       longest = 0;
       first_gap = 0;
-      for (int k = 0; k < 16; k++) begin
-        gap = k == 0 ? a_cycle(pass, 0) - a_cycle(passes[p - 1], 15) : a_cycle(pass, k) - a_cycle(pass, k - 1);
+      for (int k = 1; k < 16; k++) begin
+        gap = a_cycle(pass, k) - a_cycle(pass, k - 1);
         if (gap > longest)
           longest = gap;
         if (gap != longint'(step)) begin
@@ -1785,25 +1861,28 @@ module trf_tb;
       span = a_cycle(pass, 15) - a_cycle(pass, 0);
 
       if (pass.moved) begin
-        if (span > longint'(2 * 15 * step))
+        if (span > move_span)
           failures.push_back($sformatf("%s moves C and sends its A rows over %0d cycles, more than %0d", label, span,
-                                       2 * 15 * step));
+                                       move_span));
       end else if (passes[p - 1].moved) begin
         if (late > 1 || longest > 10)
           failures.push_back({label, $sformatf(" follows a moving pass and has %0d late A rows,", late),
                               $sformatf(" the longest %0d cycles after the one before, expected one of at most 10",
                                         longest)});
       end else if (late != 0) begin
-        failures.push_back({label, $sformatf(" has %0d of 16 A rows off rate, first row %0d in cycle %0d,", late,
-                                             first_late, a_cycle(pass, first_late)),
+        failures.push_back({label, $sformatf(" has %0d of 15 A rows after the first off rate, row %0d in cycle %0d,",
+                                             late, first_late, a_cycle(pass, first_late)),
                             $sformatf(" %0d cycles after the one before, expected %0d", first_gap, step),
                             $sformatf(" (longest gap %0d, rows over %0d cycles)", longest, span)});
       end
-      if (failures.size() > failing.size())
+
+      for (int f = reported; f < failures.size(); f++)
         failing.push_back(p - first + 1);
+      if (failures.size() > reported)
+        failed++;
     end
 
-    // Three failing passes are shown in full, the others only by number.
+    // Three failures are shown in full, the others only by pass.
     others = "";
     foreach (failures[f])
       if (f < 3)
@@ -1813,7 +1892,7 @@ module trf_tb;
     if (failures.size() > 3)
       report_error($sformatf("kernels %s: kernel %0d, passes%s fail the rate checks as well", name, kernel, others));
     $display("kernels %s: kernel %0d, %0d passes, %0d moves, %0d of %0d passes from the third on fail the rate checks",
-             name, kernel, count, total, failures.size(), count - 2);
+             name, kernel, count, total, failed, count - 2);
     return total;
   endfunction
 
@@ -1826,6 +1905,7 @@ module trf_tb;
     int rows;
     longint unsigned first;
     longint unsigned last;
+    int load_rows;
     real rate;
     string source;
 
@@ -1876,15 +1956,38 @@ module trf_tb;
                source, pass.write_tile, a_cycle(pass, 0), a_cycle(pass, 15));
     end
 
+    // write-back slots and load rows
+    kernel_writebacks.delete();
+    foreach (passes[p])
+      if (passes[p].write_tile >= 0)
+        for (int k = 0; k < 16; k++)
+          for (int s = 0; s < step; s++)
+            kernel_writebacks[2 * (a_cycle(passes[p], k) + longint'(C_WRITE_DELAY + s))
+                              + longint'(write_group(passes[p]))] = 1'b1;
+    load_rows = 0;
+    foreach (pin_writes[key])
+      if (!kernel_writebacks.exists(key))
+        load_rows++;
+    if (load_rows != 16 * KERNEL_LOADS)
+      report_error($sformatf("kernels %s: %0d load rows at the SRAM write pins, expected %0d", name, load_rows,
+                             16 * KERNEL_LOADS));
+    foreach (passes[p])
+      if (passes[p].write_tile >= 0)
+        check_write_port(name, passes[p]);
+
     moves_1 = check_kernel(name, 1, passes, 0, KERNEL_1_PASSES);
     moves_2 = check_kernel(name, 2, passes, KERNEL_1_PASSES, KERNEL_2_PASSES);
 
-    // C rows of kernel 2's passes 3 to 16, up to their last write-back
+    // Kernel 1's accumulators start zero and are placed opposite its A tiles.
+    if (moves_1 != 0)
+      report_error($sformatf("kernels %s: kernel 1 moves C %0d times, expected never", name, moves_1));
+
+    // A rows of kernel 2's passes 3 to 16, both ends counted
     rows = 16 * (KERNEL_2_PASSES - 2);
     first = a_cycle(passes[KERNEL_1_PASSES + 2], 0);
-    last = a_cycle(passes[passes.size() - 1], 15) + longint'(C_WRITE_DELAY + step - 1);
-    rate = real'(rows) / real'(last - first) * real'(step);
-    $display("kernels %s: kernel 2 writes %0d C rows from cycle %0d to cycle %0d", name, rows, first, last);
+    last = a_cycle(passes[passes.size() - 1], 15);
+    rate = real'(rows * step) / real'(last - first + longint'(step));
+    $display("kernels %s: kernel 2 sends %0d A rows of passes 3 to 16 in cycles %0d to %0d", name, rows, first, last);
     $display("FIGURE kernels_%s_c_row_rate %0.4f", name, rate);
     $display("FIGURE kernels_%s_moves_kernel_1 %0d", name, moves_1);
     $display("FIGURE kernels_%s_moves_kernel_2 %0d", name, moves_2);
