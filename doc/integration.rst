@@ -267,7 +267,15 @@ Three things about the Liberty views need care:
 
 - The SRAM's placeholder model has one typical corner with flat tables, so
   every arc through an SRAM is an estimate in both views. The constraints
-  derate the SRAM by 10% instead of 5% for that reason.
+  take its arcs to each corner by the ratio of the kit's flop tables (1.60
+  late at SS on delay and setup, 0.67 early at FF, derived in the
+  specification, section SRAM read stage), and each view is written with its
+  own corner's figures.
+- The hand-off SDC carries those SRAM derates as a table picked by the Tcl
+  variable ``timing_corner`` (``slow``, ``fast`` or ``typical``), which a top
+  sets before reading the file for each corner. Left unset, the file takes
+  the slow figure late and the fast one early, as for a session that holds
+  both corners.
 - Each view is written in a session of its own corner, because a session with
   both corners gives the fast model the slow clock-to-output delays. A top
   must use ``trf_SS.lib`` for setup and ``trf_FF.lib`` for hold, each in its

@@ -387,9 +387,14 @@ Clocking and clock gating
 
 The block has one clock, ``clk``, with its pin at the centre of the north
 edge. The SRAMs need 50 ps of hold on every input at every corner
-(*estimate*). The SRAM pins are clocked about 50 ps ahead of the registers that
-drive them, which gives that hold margin and also gives the SRAM read stage 50
-ps more. Hold buffers are added only where the early clock is not enough.
+(*estimate*). The SRAM clock pins are clocked ahead of the registers that
+drive them, the write clock by about 50 ps and the read clock by about 130 ps
+at SS. That gives the inputs their hold margin and gives the SRAM read stage
+130 ps more (see SRAM read stage). Hold buffers are added only where the early
+clock is not enough. The read clock's lead is bounded by hold on the SRAM's
+outputs in the flow's two-corner session, which takes the FF figure of the
+SRAM derate at SS too: about 146 ps of clock to output must cover the lead and
+the capturing register's hold.
 
 Every register bank that holds its value on some cycles sits behind
 ``trf_clock_gate``, which the bank's own load enable opens. For a datapath
@@ -841,23 +846,44 @@ about 150 um of buffered wire (*estimate*).
 SRAM read stage
 ~~~~~~~~~~~~~~~
 
-The SRAM's clock-to-output is 218 ps in its abstract model, and the
-constraints derate it by 10% because the model is typical only.
+The SRAM's clock-to-output is 218 ps in its abstract model, which has a
+typical view only (0.7 V, 25 C). We take it to each corner by the ratio of a
+comparable clocked cell of the kit, ``DFFHQNx1_ASAP7_75t_R``, at the first
+point of its clock-to-QN tables:
+
+====== ============== ============== ========================
+Corner Rise           Fall           Ratio to TT, rise / fall
+====== ============== ============== ========================
+TT     46.9 ps        45.4 ps        1.00 / 1.00
+SS     68.9 ps        68.9 ps        1.47 / 1.52
+FF     33.8 ps        32.2 ps        0.72 / 0.71
+====== ============== ============== ========================
+
+We take the larger ratio at SS and the smaller at FF and put the 5% derate of
+every cell on top. The constraints (section SRAM derates) therefore derate
+the SRAM's delay arcs by 1.52 x 1.05 = 1.60 late at SS and by
+0.71 x 0.95 = 0.67 early at FF, and its setup check (50 ps) by 1.60 at SS. The
+flop's own setup and hold tables scale by 0.13 to 2.2 between corners and
+give no ratio of their own, so the hold check keeps its typical 50 ps at
+every corner, which is the longer choice at FF. The other sides keep the 10%
+of a typical-only model (1.10 late at FF, 0.90 early at SS). A session that
+holds both corners, as the flow's do, takes 1.60 late and 0.67 early. The
+hand-off SDC carries the same table, picked by ``timing_corner``.
 
 =========================================== ===============
 Item                                        ps (*estimate*)
 =========================================== ===============
-SRAM clock to output, derated               240
-SRAM clock ahead of the registers           -50
+SRAM clock to output, derated at SS         349
+SRAM read clock ahead of the registers      -130
 Wire to the channel or to the lanes         40
 Group mux                                   25
 Setup and uncertainty                       60
-Total                                       315 of 714
+Total                                       344 of 714
 =========================================== ===============
 
 The A, B and store reads stop at the read data register in the channel and
 leave most of the cycle free. The C read carries on through the shape mask,
-unpack and exponent compare in the same cycle, and has about 400 ps for them.
+unpack and exponent compare in the same cycle, and has about 370 ps for them.
 
 Store buffer
 ~~~~~~~~~~~~

@@ -230,18 +230,18 @@ proc align_port_registers {call} {
 # Each SRAM clock pin gets its own buffer beside the pin, fed from a net of
 # the free-running tree near the pin, at most two taps to a net (an SRAM's
 # two clock pins lie side by side). The net is picked so that the pin leads
-# the mean arrival at SS of the registers that drive its inputs by
-# sram_clock_lead, with the buffer counted as one leaf stage at first and as
-# measured after. Nets within sram_tap_reach of the pin come first, and
-# nets within four times that where none comes within 10 ps. Up to four
-# rounds pick again where the lead lies outside least_lead to most_lead.
-# Taps on the clock path of those registers, as in release 1.2.1, hung up
-# to eight buffers and their wires on one net and put the registers behind
-# it up to 40 ps late (first build of release 1.3).
+# the mean arrival at SS of the registers that drive its inputs by its lead
+# in sram_clock_leads, with the buffer counted as one leaf stage at first and
+# as measured after. The read clock leads by more than the write clock
+# because the C read runs on from the SRAM output through the lanes' first
+# stage in the same cycle. Nets within sram_tap_reach of the pin come first,
+# and nets within four times that where none comes within 10 ps. Up to four
+# rounds pick again where the lead lies more than 5 ps under its aim or more
+# than a leaf stage over it. Taps on the clock path of those registers, as
+# in release 1.2.1, hung up to eight buffers and their wires on one net and
+# put the registers behind it up to 40 ps late (first build of release 1.3).
 set sram_inputs {rclk {raddr_in* ren_in} wclk {waddr_in* wen_in wdata_in* wmask_in*}}
 set leaf_stage 35.0
-set least_lead [expr {$sram_clock_lead - 5.0}]
-set most_lead [expr {$sram_clock_lead + $leaf_stage}]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set tree_nets [free_tree_nets]
 set sram_taps {}
@@ -286,7 +286,8 @@ foreach iterm $sram_clock_pins {
     error "no register drives the inputs of $pin_name"
   }
   set mean_arrival [mean [lmap register $registers {clock_arrival $register slow}]]
-  set net [tap_net $iterm [expr {$mean_arrival - $sram_clock_lead - $leaf_stage}]]
+  set lead [dict get $sram_clock_leads [[$iterm getMTerm] getName]]
+  set net [tap_net $iterm [expr {$mean_arrival - $lead - $leaf_stage}]]
 
   set name [regsub -all {[^A-Za-z0-9_]+} $pin_name _]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
@@ -298,7 +299,7 @@ foreach iterm $sram_clock_pins {
   set box [$iterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  dict set sram_taps $pin_name [list $registers $buffer]
+  dict set sram_taps $pin_name [list $registers $buffer $lead]
 }
 connect_supplies
 detailed_placement
@@ -308,16 +309,16 @@ estimate_parasitics -placement
 for {set round 0} {$round < 4} {incr round} {
   set moved 0
   dict for {pin_name tap} $sram_taps {
-    lassign $tap registers buffer
+    lassign $tap registers buffer wanted_lead
     set pin [get_pins $pin_name]
     set mean_arrival [mean [lmap register $registers {clock_arrival $register slow}]]
     set lead [expr {$mean_arrival - [clock_arrival $pin slow]}]
-    if {$lead >= $least_lead && $lead <= $most_lead} continue
+    if {$lead >= $wanted_lead - 5.0 && $lead <= $wanted_lead + $leaf_stage} continue
     set input [$buffer findITerm A]
     set net [$input getNet]
     set stage [expr {[clock_arrival $pin slow] - [clock_arrival [sta::db_to_sta_pin $input] slow]}]
     dict incr taken [$net getName] -1
-    set new_net [tap_net [sta::sta_to_db_pin $pin] [expr {$mean_arrival - $sram_clock_lead - $stage}]]
+    set new_net [tap_net [sta::sta_to_db_pin $pin] [expr {$mean_arrival - $wanted_lead - $stage}]]
     if {$new_net eq $net} continue
     $input disconnect
     $input connect $new_net
@@ -328,7 +329,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set leads {}
 dict for {pin_name tap} $sram_taps {
-  lassign $tap registers buffer
+  lassign $tap registers buffer wanted_lead
   set_dont_touch [$buffer getName]
   set_dont_touch [[[$buffer findITerm Y] getNet] getName]
   lappend leads [expr {[mean [lmap register $registers {clock_arrival $register slow}]] - \

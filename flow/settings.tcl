@@ -155,7 +155,7 @@ set clock_cluster_size 32           ;# registers a leaf buffer may drive; 32 gav
 set clock_cluster_diameter 40
 set clock_buffer_distance {}        ;# um between the tree's cells on long branches, empty for the builder's own
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set sram_clock_lead 50          ;# ps ahead of the registers that drive the SRAM
+set sram_clock_leads {rclk 130 wclk 50}  ;# ps ahead of the registers that drive the SRAM's inputs
 set sram_tap_reach 30.0         ;# um from an SRAM clock pin to the tree nets that its buffer takes first
 set port_gate_limit 15          ;# ps between a gate's port registers and the mean
 set port_gate_reach 25.0        ;# um from a port registers' gate to a tree net it may take its clock from

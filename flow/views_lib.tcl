@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 # Each corner's model is written in a session of its own. With both corners
 # loaded, the fast model takes the slow clock-to-output delays.
 set corner $::env(VIEW_CORNER)
+set ::timing_corner [dict get {SS slow FF fast} $corner]
 foreach lib [dict get [list SS $slow_libs FF $fast_libs] $corner] {
   read_liberty $lib
 }
