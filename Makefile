@@ -133,7 +133,7 @@ signoff:
 
 GRADE_NEEDS_trf-1500 = grade-reference
 GRADE_NEEDS_trf-dense = grade-reference
-GRADE_CHECKS_trf = metal-eco-bad eco-report
+GRADE_CHECKS_trf =
 GRADE_CHECKS_trf-1500 = grades-check grades-check-bad
 GRADE_CHECKS_trf-dense = grades-check grades-check-bad
 signoff-grade: $(GRADE_NEEDS_$(GRADE)) synth route views clock-report clock-trace

@@ -16,25 +16,10 @@ FLOW_SETTINGS = flow/settings.tcl $(FLOW_GRADE_SETTINGS)
 FINAL_DIR = $(FLOW_BUILD)/final
 
 # LAYOUT SOURCE
-# Release 1.3.1 is release 1.3's layout with a change in spare cells and metal
-# alone. With FINAL_STAGE = metal_eco the final layout is release 1.3's, rebuilt
-# from its commit by eco/base.sh, with the change of ECO_PATCH, and the checks
-# of earlier stages read that build's databases (STAGE_BUILD). FINAL_STAGE = eco
-# runs every stage on this RTL instead.
-# Grade trf-1500 is placed and routed afresh, so every stage runs for it.
-ifeq ($(GRADE),trf)
-FINAL_STAGE ?= metal_eco
-else
+# Every level runs every stage on this RTL. The metal-only change of release
+# 1.3.1 (eco/, flow/metal_eco.tcl) is no longer built.
 FINAL_STAGE ?= eco
-endif
-ECO_PATCH = eco/zeroall.tcl
-BASE_DIR = $(patsubst %/,%,$(dir $(BUILD)))/base
-BASE_BUILD = $(BASE_DIR)/source/build/$(DESIGN)
-ifeq ($(FINAL_STAGE),metal_eco)
-STAGE_BUILD = $(BASE_BUILD)
-else
 STAGE_BUILD = $(FLOW_BUILD)
-endif
 
 # A derivative's west pin order comes from trf's committed LEF.
 PIN_REFERENCE_trf-dense = views/trf.lef
@@ -87,11 +72,6 @@ $(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(FLO
 	$(stamp)
 $(FLOW_BUILD)/gds/inputs.sha256: flow/gds.py $(FINAL_DIR)/$(DESIGN).def FORCE
 	$(stamp)
-$(FLOW_BUILD)/metal_eco/inputs.sha256: flow/metal_eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(ECO_PATCH) \
-  $(BASE_BUILD)/final/$(DESIGN).odb FORCE
-	$(stamp)
-$(BASE_DIR)/inputs.sha256: eco/base.sh eco/base.conf FORCE
-	$(stamp)
 
 # STAGES
 $(FLOW_BUILD)/%/$(DESIGN).odb: PNR_THREADS = 8
@@ -100,39 +80,6 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/$(stage)/$(DESIGN).odb): $(FLOW_BUI
 	@echo "$* started $$(date +%T)"
 	@start=$$(date +%s); $(PNR) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }; \
 	  echo "$* took $$(( $$(date +%s) - start )) s"
-
-# RELEASE 1.3
-# Its layout from its commit, checked against the checksums of its final DEF
-# and netlist. The stage databases that the checks read come with it.
-BASE_FILES = $(addprefix $(BASE_BUILD)/,final/$(DESIGN).odb final/$(DESIGN).def dplace/$(DESIGN).odb \
-  dplace/$(DESIGN).def stitch/chains.rpt spares/spares.csv)
-$(BASE_DIR)/base.pass: $(BASE_DIR)/inputs.sha256
-	@rm -f $@
-	@echo "base started $$(date +%T)"
-	@start=$$(date +%s); eco/base.sh $(BASE_DIR) > $(BASE_DIR)/base.log 2>&1 || { tail -n 20 $(BASE_DIR)/base.log; exit 1; }; \
-	  echo "base took $$(( $$(date +%s) - start )) s"
-	@grep '^base: ' $(BASE_DIR)/base.log | tail -n 2
-	@touch $@
-$(BASE_FILES): $(BASE_DIR)/base.pass
-	@test -f $@ || { echo "$@ was not built with release 1.3"; exit 1; }
-
-# METAL ECO
-$(FLOW_BUILD)/metal_eco/$(DESIGN).odb: $(FLOW_BUILD)/metal_eco/inputs.sha256
-	@rm -f $@
-	@echo "metal_eco started $$(date +%T)"
-	@start=$$(date +%s); ECO_BASE=$(BASE_BUILD)/final/$(DESIGN).odb ECO_PATCH=$(ECO_PATCH) \
-	  $(PNR) flow/metal_eco.tcl > $(@D)/metal_eco.log 2>&1 || { tail -n 20 $(@D)/metal_eco.log; exit 1; }; \
-	  echo "metal_eco took $$(( $$(date +%s) - start )) s"
-
-# Metal and via layers that carry a change, net by net, against release 1.3.
-ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-$(FLOW_BUILD)/metal_eco/layers.rpt: eco/layers.py $(BASE_BUILD)/final/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
-	python3 eco/layers.py $(ECO_TECH_LEF) $(BASE_BUILD)/final/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def $@
-eco-report: $(FLOW_BUILD)/metal_eco/layers.rpt
-
-# Bad inputs: a wrong checksum of release 1.3 and two wrong patches.
-metal-eco-bad: $(BASE_DIR)/base.pass
-	CHECK_WORK=$(FLOW_BUILD)/checks/metal_eco_bad PNR="$(PNR)" tests/eco/bad.sh $(BASE_DIR)
 
 # The last stage writes the final database, DEF and netlist beside its own.
 $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v: $(FLOW_BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
@@ -147,10 +94,9 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/gds/inputs.sha256
 	  { tail -n 20 $(FLOW_BUILD)/gds/gds.log; exit 1; }; \
 	  echo "gds took $$(( $$(date +%s) - start )) s"
 
-.PHONY: $(FLOW_STAGES) base metal_eco eco-report metal-eco-bad gds place route layout-image grt-image route-image floorplan-check \
+.PHONY: $(FLOW_STAGES) gds place route layout-image grt-image route-image floorplan-check \
   flow-check
-$(FLOW_STAGES) metal_eco: %: $(FLOW_BUILD)/%/$(DESIGN).odb
-base: $(BASE_DIR)/base.pass
+$(FLOW_STAGES): %: $(FLOW_BUILD)/%/$(DESIGN).odb
 place: dplace
 gds: $(FINAL_DIR)/$(DESIGN).gds
 route: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds

@@ -6,11 +6,3 @@ $(FINAL_DIR)/$(DESIGN)_units.png: flow/image_units.tcl $(FINAL_DIR)/$(DESIGN).de
 
 .PHONY: layout-units-image
 layout-units-image: $(FINAL_DIR)/$(DESIGN)_units.png
-
-# The metal-only change's nets and spares over the west end.
-ECO_IMAGE_AREA = 0 20 70 76.41
-$(FINAL_DIR)/$(DESIGN)_eco.png: flow/image_eco.tcl $(FINAL_DIR)/$(DESIGN).def $(FLOW_BUILD)/metal_eco/$(DESIGN).odb
-	ECO_IMAGE_AREA="$(ECO_IMAGE_AREA)" QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image_eco.tcl > $(FINAL_DIR)/image_eco.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image_eco.log; exit 1; }
-
-.PHONY: eco-image
-eco-image: $(FINAL_DIR)/$(DESIGN)_eco.png

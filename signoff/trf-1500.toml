@@ -13,7 +13,7 @@ gds = "build/trf-1500/final/trf.gds"
 [frozen]
 start = "build/trf/final/trf.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "A core takes either speed grade in the same slot of its floorplan, so trf-1500 keeps the outline, the pins' shapes and the pin order of trf's release 1.3.1 layout."
+reason = "A core takes either speed grade in the same slot of its floorplan, so trf-1500 keeps the outline, the pins' shapes and the pin order of trf's layout."
 
 [[mode]]
 name = "func"

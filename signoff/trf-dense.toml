@@ -13,7 +13,7 @@ gds = "build/trf-dense/final/trf.gds"
 [frozen]
 start = "build/trf/final/trf.def"
 keep = ["pin_order"]
-reason = "A denser core floorplan takes trf-dense in a shorter slot, so its pins keep the edges and the order of trf's release 1.3.1 layout. The project's grade comparison holds the cache and array pins' x positions."
+reason = "A denser core floorplan takes trf-dense in a shorter slot, so its pins keep the edges and the order of trf's layout. The project's grade comparison holds the cache and array pins' x positions."
 
 [[mode]]
 name = "func"

@@ -7,15 +7,6 @@ synth = "build/trf/synth/trf.v"
 def = "build/trf/final/trf.def"
 gds = "build/trf/final/trf.gds"
 
-# Release 1.3.1 changes release 1.3's layout in spare cells and metal alone:
-# the start is release 1.3's final DEF, rebuilt from its commit (make base),
-# and the layers named here carry no change.
-[frozen]
-start = "build/base/source/build/trf/final/trf.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "Op ZEROALL is made on release 1.3's layout in spare cells and the wiring of M1 to M4 with vias V1 to V3, so that the masks from V4 up stay as in release 1.3, whose masks are taken as fixed."
-
 [[mode]]
 name = "func"
 sdc = ["constraints/trf_func.sdc"]
