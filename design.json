@@ -51,8 +51,7 @@
       "+test=cases",
       "+test=ready",
       "+test=reset",
-      "+test=sram",
-      "+test=kernels"
+      "+test=sram"
     ]
   },
   "spec": "doc/specification.rst",

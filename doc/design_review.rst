@@ -181,8 +181,8 @@ its reference model and its models of the cache and the array.
        flight, so every pass from the third on ran in place at half rate.
      - The move no longer waits for passes in flight. Same-C chaining orders
        each row's read of the old C after its write-back.
-     - ``test=kernels``, at 16 and 4 lanes, with ``ZEROALL``, eight ``ZERO``
-       ops or a ``CFG`` between the kernels.
+     - ``test=review``, its kernel sections, at 16 and 4 lanes, with
+       ``ZEROALL``, eight ``ZERO`` ops or a ``CFG`` between the kernels.
    * - A7
      - Medium
      - Both accumulators of that kernel moved back to back. The second moving
@@ -190,8 +190,8 @@ its reference model and its models of the cache and the array.
        10 C reads and sent one row 11 cycles after the one before.
      - A moving or fallback pass sends its last A row only once the C
        pipeline is empty, so the next pass meets one row's C reads at most.
-     - ``test=kernels``, which checks the pass after each move and the span
-       of each moving pass.
+     - ``test=review``, its kernel sections, which check the pass after each
+       moving pass and the span of each moving pass.
    * - D1
      - High
      - The plan gave about 72% routed density over the core less the SRAMs.

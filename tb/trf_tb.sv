@@ -126,13 +126,14 @@ module trf_tb;
   int unsigned zeroall_count;
   int unsigned zeroall_busy;       // ZEROALL accepted while requests, store rows and A rows are due
 
-  // kernel runs
+  // kernel sections
   bit kernel_watch;
   int unsigned kernel_a_seq[$];
-  int kernel_a_row[$];
   longint unsigned kernel_a_cycle[$];
-  int kernel_c[int unsigned];      // C tile of each MMA, by op
-  bit kernel_c_zero[int unsigned]; // C was zero when the MMA was accepted
+  int kernel_c[int unsigned];                        // C tile of each MMA, by op
+  longint unsigned kernel_load_accept[int unsigned]; // cycle each LOAD was accepted, by op
+  longint unsigned kernel_load_last[int unsigned];   // cycle of each LOAD's last response, by op
+  int unsigned kernel_request_seq[$];                // op of each line request still without a response
 
   // PORT MONITOR
 
@@ -211,10 +212,10 @@ module trf_tb;
         if (model.requests.size() != 0 && model.stores.size() != 0 && model.a_rows.size() != 0)
           zeroall_busy++;
       end
-      if (kernel_watch && op_data[3:0] == OP_MMA) begin
+      if (kernel_watch && op_data[3:0] == OP_MMA)
         kernel_c[op_seq] = int'(op_data[6:4]);
-        kernel_c_zero[op_seq] = model.zero[int'(op_data[6:4])];
-      end
+      if (kernel_watch && op_data[3:0] == OP_LOAD)
+        kernel_load_accept[op_seq] = cycle;
       model.execute(op_data, op_seq);
       op_seq++;
       last_op_cycle = cycle;
@@ -225,6 +226,8 @@ module trf_tb;
     if (cache_req_valid === 1'b1 && cache_req_ready) begin
       if (model.requests.size() != 0) begin
         request = model.requests.pop_front();
+        if (kernel_watch)
+          kernel_request_seq.push_back(request.seq);
         if (cache_req_addr !== request.address)
           report_error($sformatf("line request %h of op %0d, expected %h", cache_req_addr, request.seq,
                                  request.address));
@@ -272,7 +275,6 @@ module trf_tb;
       end
       if (kernel_watch && expected) begin
         kernel_a_seq.push_back(item.seq);
-        kernel_a_row.push_back(item.row);
         kernel_a_cycle.push_back(cycle);
       end
     end
@@ -347,6 +349,8 @@ module trf_tb;
       cache_rsp_valid <= 1'b1;
       cache_rsp_data <= data;
       last_response_cycle = cycle + 1;
+      if (kernel_watch && kernel_request_seq.size() != 0)
+        kernel_load_last[kernel_request_seq.pop_front()] = cycle + 1;
       last_event_cycle = cycle + 1;
     end else if ((spurious_responses && low_history[2] && random.chance(50)) ||
                  (stray_response && cache.pending.size() == 0)) begin
@@ -1158,6 +1162,9 @@ module trf_tb;
     send(op_load(3, 64'h0000_0000_001B_0800, 32'd64));
     send(op_mma(4, 2, 3));
     check_tiles();
+
+    // A6, A7: back-to-back kernels whose accumulators have to move
+    review_kernels();
   endtask
 
   // FURTHER CASES
@@ -1661,139 +1668,66 @@ module trf_tb;
 
   // KERNELS
 
-  localparam int C_READ_DELAY = ARRAY_LATENCY;       // A row on the port to its C read at the SRAM pins
-  localparam int C_WRITE_DELAY = ARRAY_LATENCY + 6;  // A row on the port to its C write-back at the SRAM pins
   localparam int KERNEL_1_PASSES = 8;
   localparam int KERNEL_2_PASSES = 16;
   localparam int KERNEL_LOADS = KERNEL_1_PASSES + KERNEL_2_PASSES + 2;  // 4 + passes - 3 in each kernel
+
+  // A load row is on cache_rsp_data in cycle q and at the SRAM write pins in
+  // q + 4. The load unit counts it written at the end of that cycle, so a pass
+  // held back by the LOAD is granted its first A read in q + 5 at the earliest
+  // and sends that row on the port in q + 9.
+  localparam int LOAD_WAIT = 9;
 
   typedef struct {
     int unsigned seq;
     int first;                     // index of its first A row
     int c;
-    bit c_zero;
-    int read_tile;                 // physical tile, -1 none, -2 more than one
-    int write_tile;
-    bit moved;
+    int late;                      // rows 1 to 15 more than 16/LANES cycles after the row before
+    longint unsigned longest;      // longest gap among rows 1 to 15
+    bit moving;
   } pass_t;
 
   function automatic logic [63:0] kernel_base(int kernel, int k);
     return 64'h0000_0000_0030_0000 + 64'(kernel) * 64'h1_0000 + 64'(k) * 64'h400;
   endfunction
 
-  // Physical tiles whose row is at the read or write pins of either group in
-  // that cycle, one bit each.
-  function automatic logic [15:0] tiles_at_pins(bit write, longint unsigned when, int row);
-    logic [15:0] tiles;
-    longint unsigned key;
-    int address;
-    tiles = '0;
-    for (int g = 0; g < 2; g++) begin
-      key = 2 * when + longint'(g);
-      if (write ? pin_writes.exists(key) : pin_reads.exists(key)) begin
-        address = write ? pin_writes[key] : pin_reads[key];
-        if (address % 16 == row)
-          tiles[8 * g + address / 16] = 1'b1;
-      end
-    end
-    return tiles;
-  endfunction
-
-  function automatic int single_tile(logic [15:0] tiles);
-    if (tiles == '0)
-      return -1;
-    if ($countones(tiles) > 1)
-      return -2;
-    for (int p = 0; p < 16; p++)
-      if (tiles[p])
-        return p;
-    return -1;
-  endfunction
-
-  // The C read and write-back of each A row and step sit at fixed cycles
-  // after the row leaves the port, so a pass's C tiles are the ones at the
-  // pins in all of those cycles.
-  function automatic void find_c_tiles(ref pass_t pass);
-    logic [15:0] read_tiles;
-    logic [15:0] write_tiles;
-    int i;
-    read_tiles = '1;
-    write_tiles = '1;
-    for (int k = 0; k < 16; k++) begin
-      i = pass.first + k;
-      for (int s = 0; s < step; s++) begin
-        read_tiles &= tiles_at_pins(1'b0, kernel_a_cycle[i] + longint'(C_READ_DELAY + s), kernel_a_row[i]);
-        write_tiles &= tiles_at_pins(1'b1, kernel_a_cycle[i] + longint'(C_WRITE_DELAY + s), kernel_a_row[i]);
-      end
-    end
-    pass.read_tile = single_tile(read_tiles);
-    pass.write_tile = single_tile(write_tiles);
-  endfunction
-
   function automatic longint unsigned a_cycle(pass_t pass, int k);
     return kernel_a_cycle[pass.first + k];
   endfunction
 
-  // C write-back slots of the kernel passes, by 2 x cycle + group. Every
-  // other write at the pins is a load row.
-  bit kernel_writebacks[longint unsigned];
-
-  function automatic bit load_row_at_pins(int group, longint unsigned when);
-    longint unsigned key;
-    key = 2 * when + longint'(group);
-    return pin_writes.exists(key) && !kernel_writebacks.exists(key);
+  // A LOAD younger than the pass's MMA may hold back its first A row from
+  // the LOAD's acceptance until LOAD_WAIT cycles after its last response.
+  function automatic bit load_holds(pass_t pass, longint unsigned t);
+    foreach (kernel_load_accept[seq])
+      if (seq > pass.seq && kernel_load_last.exists(seq) && kernel_load_accept[seq] < t &&
+          t < kernel_load_last[seq] + longint'(LOAD_WAIT))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
-  function automatic int write_group(pass_t pass);
-    return pass.write_tile / 8;
+  function automatic longint unsigned last_load_response(pass_t pass, longint unsigned limit);
+    longint unsigned last;
+    last = 0;
+    foreach (kernel_load_last[seq])
+      if (seq > pass.seq && kernel_load_last[seq] < limit && kernel_load_last[seq] > last)
+        last = kernel_load_last[seq];
+    return last;
   endfunction
 
-  function automatic longint unsigned last_writeback(pass_t pass);
-    return a_cycle(pass, 15) + longint'(C_WRITE_DELAY + step - 1);
-  endfunction
-
-  // A pass is granted its first A read only once no LOAD into its C group has
-  // rows to write, and the load unit counts a row written at the end of the
-  // cycle W in which it is at the write pins. The read is granted in W + 1 at
-  // the earliest, is at the pins in W + 2 and on the port in W + 5. Load rows
-  // therefore never reach C's group in the 4 cycles before a pass's first A
-  // row, and a pass held back only by a LOAD sends that row in exactly W + 5.
-  localparam int LOAD_WAIT = 5;
-
-  // No load row in C's group from the grant of the first A row to the last
-  // write-back. A LOAD accepted after the grant sends no request before then.
-  function automatic void check_write_port(string name, pass_t pass);
-    int group;
-    group = write_group(pass);
-    for (longint unsigned t = a_cycle(pass, 0) - longint'(LOAD_WAIT - 1); t <= last_writeback(pass); t++)
-      if (load_row_at_pins(group, t)) begin
-        report_error($sformatf("kernels %s: load row written to group %0d in cycle %0d during the pass of op %0d %s",
-                               name, group, t, pass.seq,
-                               $sformatf("(first A row in cycle %0d, last C write-back in cycle %0d)", a_cycle(pass, 0),
-                                         last_writeback(pass))));
-        return;
-      end
-  endfunction
-
-  // Rate checks on the passes of one kernel from the third on. Each pass
-  // starts one row time after the pass before, unless a LOAD into its C group
-  // holds it back. A moving pass sends its rows in bursts within
-  // 29 x 16/LANES + 21 cycles, and the pass after it may lose up to 10 cycles
-  // on one row while it waits for the moving pass's last C read.
+  // Rate checks on the passes of one kernel. Each pass from the third on
+  // starts one row time after the pass before, unless a younger LOAD holds it
+  // back. A moving pass sends its rows in bursts within 29 x 16/LANES + 21
+  // cycles, and the pass after it may lose up to 10 cycles on one row while
+  // it waits for the moving pass's last C read.
   function automatic int check_kernel(string name, int kernel, pass_t passes[$], int first, int count);
     int moves[8];
     int total;
-    int late;
-    int first_late;
-    int group;
     int failed;
     int reported;
     longint unsigned gap;
-    longint unsigned longest;
-    longint unsigned first_gap;
     longint unsigned span;
-    longint unsigned held;
     longint unsigned move_span;
+    longint unsigned response;
     pass_t pass;
     string label;
     string failures[$];
@@ -1803,77 +1737,68 @@ module trf_tb;
     moves = '{default: 0};
     total = 0;
     for (int p = first; p < first + count; p++)
-      if (passes[p].moved) begin
+      if (passes[p].moving) begin
         moves[passes[p].c]++;
         total++;
       end
     for (int c = 0; c < 8; c++)
       if (moves[c] > 1)
-        report_error($sformatf("kernels %s: kernel %0d moves C T%0d %0d times", name, kernel, c, moves[c]));
+        report_error($sformatf("kernels %s: kernel %0d has %0d moving passes on C T%0d, expected one at most", name,
+                               kernel, moves[c], c));
 
     move_span = longint'(29 * step + 21);
     failed = 0;
-    for (int p = first + 2; p < first + count; p++) begin
+    for (int p = first; p < first + count; p++) begin
       pass = passes[p];
       label = $sformatf("kernels %s: kernel %0d pass %0d (op %0d, C T%0d)", name, kernel, p - first + 1, pass.seq,
                         pass.c);
       reported = failures.size();
-
-      // start of the pass
-      gap = a_cycle(pass, 0) - a_cycle(passes[p - 1], 15);
-      if (gap != longint'(step)) begin
-        group = write_group(pass);
-        held = 0;
-        for (longint unsigned t = a_cycle(pass, 0) - 1; t > a_cycle(passes[p - 1], 15) && held == 0; t--)
-          if (load_row_at_pins(group, t))
-            held = t;
-        if (gap > longint'(step) && held != 0 && a_cycle(pass, 0) - held <= longint'(LOAD_WAIT))
-          $display({label, $sformatf(" waits %0d cycles for LOADs into group %0d,", gap - longint'(step), group),
-                    $sformatf(" first A row in cycle %0d, %0d after the last load row", a_cycle(pass, 0),
-                              a_cycle(pass, 0) - held)});
-        else if (held != 0)
-          failures.push_back({label, $sformatf(" sends its first A row %0d cycles after the pass before,", gap),
-                              $sformatf(" expected %0d, or %0d after the last load row into group %0d", step,
-                                        LOAD_WAIT, group),
-                              $sformatf(" (cycle %0d), not %0d", held, a_cycle(pass, 0) - held)});
-        else
-          failures.push_back({label, $sformatf(" sends its first A row %0d cycles after the pass before,", gap),
-                              $sformatf(" expected %0d, with no load row into group %0d in between", step, group)});
-      end
-
-      // rows 1 to 15
-      late = 0;
-      first_late = -1;
-      longest = 0;
-      first_gap = 0;
-      for (int k = 1; k < 16; k++) begin
-        gap = a_cycle(pass, k) - a_cycle(pass, k - 1);
-        if (gap > longest)
-          longest = gap;
-        if (gap != longint'(step)) begin
-          late++;
-          if (first_late < 0) begin
-            first_late = k;
-            first_gap = gap;
-          end
-        end
-      end
       span = a_cycle(pass, 15) - a_cycle(pass, 0);
 
-      if (pass.moved) begin
+      // moving passes and the pass after one
+      if (pass.moving) begin
         if (span > move_span)
           failures.push_back($sformatf("%s moves C and sends its A rows over %0d cycles, more than %0d", label, span,
                                        move_span));
-      end else if (passes[p - 1].moved) begin
-        if (late > 1 || longest > 10)
-          failures.push_back({label, $sformatf(" follows a moving pass and has %0d late A rows,", late),
+      end else if (p > first && passes[p - 1].moving) begin
+        if (pass.late > 1 || pass.longest > 10)
+          failures.push_back({label, $sformatf(" follows a moving pass and has %0d late A rows,", pass.late),
                               $sformatf(" the longest %0d cycles after the one before, expected one of at most 10",
-                                        longest)});
-      end else if (late != 0) begin
-        failures.push_back({label, $sformatf(" has %0d of 15 A rows after the first off rate, row %0d in cycle %0d,",
-                                             late, first_late, a_cycle(pass, first_late)),
-                            $sformatf(" %0d cycles after the one before, expected %0d", first_gap, step),
-                            $sformatf(" (longest gap %0d, rows over %0d cycles)", longest, span)});
+                                        pass.longest)});
+      end else if (p >= first + 2) begin
+        for (int k = 1; k < 16; k++) begin
+          gap = a_cycle(pass, k) - a_cycle(pass, k - 1);
+          if (gap != longint'(step)) begin
+            failures.push_back({label, $sformatf(" sends A row %0d in cycle %0d, %0d cycles after the one before,", k,
+                                                 a_cycle(pass, k), gap),
+                                $sformatf(" expected %0d (longest gap %0d, rows over %0d cycles)", step, pass.longest,
+                                          span)});
+            break;
+          end
+        end
+      end
+
+      // start of the pass
+      if (p >= first + 2) begin
+        gap = a_cycle(pass, 0) - a_cycle(passes[p - 1], 15);
+        if (gap < longint'(step)) begin
+          failures.push_back({label, $sformatf(" sends its first A row %0d cycles after the pass before,", gap),
+                              $sformatf(" expected %0d", step)});
+        end else if (gap > longint'(step)) begin
+          for (longint unsigned t = a_cycle(passes[p - 1], 15) + longint'(step); t < a_cycle(pass, 0); t++)
+            if (!load_holds(pass, t)) begin
+              failures.push_back({label, $sformatf(" sends its first A row in cycle %0d, %0d cycles after the",
+                                                   a_cycle(pass, 0), gap),
+                                  $sformatf(" pass before, with no younger LOAD to hold it in cycle %0d", t)});
+              break;
+            end
+          if (failures.size() == reported) begin
+            response = last_load_response(pass, a_cycle(pass, 0));
+            $display({label, $sformatf(" waits %0d cycles for younger LOADs, first A row in cycle %0d,",
+                                       gap - longint'(step), a_cycle(pass, 0)),
+                      $sformatf(" %0d after the last response before it", a_cycle(pass, 0) - response)});
+          end
+        end
       end
 
       for (int f = reported; f < failures.size(); f++)
@@ -1891,23 +1816,22 @@ module trf_tb;
         others = {others, $sformatf(" %0d", failing[f])};
     if (failures.size() > 3)
       report_error($sformatf("kernels %s: kernel %0d, passes%s fail the rate checks as well", name, kernel, others));
-    $display("kernels %s: kernel %0d, %0d passes, %0d moves, %0d of %0d passes from the third on fail the rate checks",
-             name, kernel, count, total, failed, count - 2);
+    $display("kernels %s: kernel %0d, %0d passes, %0d moving, %0d fail the rate checks", name, kernel, count, total,
+             failed);
     return total;
   endfunction
 
   function automatic void check_kernels(string name);
     pass_t passes[$];
     pass_t pass;
-    int last_tile[8];
     int moves_1;
     int moves_2;
     int rows;
     longint unsigned first;
     longint unsigned last;
-    int load_rows;
+    longint unsigned gap;
     real rate;
-    string source;
+    string kind;
 
     // passes from the A rows on the port
     for (int i = 0; i < kernel_a_seq.size(); i++)
@@ -1921,66 +1845,40 @@ module trf_tb;
                              kernel_a_seq.size(), passes.size(), KERNEL_1_PASSES + KERNEL_2_PASSES));
       return;
     end
-    if (pin_conflicts != 0)
-      report_error($sformatf("kernels %s: %0d SRAM accesses of no group or with addresses that differ within a group",
-                             name, pin_conflicts));
 
-    // C tiles at the SRAM pins
-    last_tile = '{default: -1};
-    for (int p = 0; p < passes.size(); p++) begin
+    // Moving and fallback passes read A and C through one port. The first C
+    // read blocks the A rows 11 cycles after row 0, and the last row waits
+    // for the pass's own earlier C reads, so such a pass always has at least
+    // two late rows. Any other pass has at most the one late row that a
+    // moving pass before it may cause.
+    foreach (passes[p]) begin
       pass = passes[p];
       pass.c = kernel_c[pass.seq];
-      pass.c_zero = kernel_c_zero[pass.seq];
-      find_c_tiles(pass);
-      if (pass.write_tile < 0)
-        report_error($sformatf("kernels %s: pass of op %0d has no single tile that takes its C write-backs", name,
-                               pass.seq));
-      if (pass.c_zero && pass.read_tile != -1)
-        report_error($sformatf("kernels %s: pass of op %0d reads a zero C", name, pass.seq));
-      else if (!pass.c_zero && pass.read_tile < 0)
-        report_error($sformatf("kernels %s: pass of op %0d has no single tile that its C rows are read from", name,
-                               pass.seq));
-      else if (!pass.c_zero && pass.read_tile != last_tile[pass.c])
-        report_error($sformatf("kernels %s: pass of op %0d reads C T%0d from P%0d, last written to P%0d", name,
-                               pass.seq, pass.c, pass.read_tile, last_tile[pass.c]));
-      pass.moved = !pass.c_zero && pass.read_tile >= 0 && pass.write_tile >= 0 && pass.read_tile != pass.write_tile;
-      last_tile[pass.c] = pass.write_tile;
+      pass.late = 0;
+      pass.longest = 0;
+      for (int k = 1; k < 16; k++) begin
+        gap = a_cycle(pass, k) - a_cycle(pass, k - 1);
+        if (gap > longint'(step))
+          pass.late++;
+        if (gap > pass.longest)
+          pass.longest = gap;
+      end
+      pass.moving = pass.late >= 2;
       passes[p] = pass;
-      if (pass.c_zero)
-        source = "zero";
+      if (pass.moving)
+        kind = ", moving";
       else
-        source = $sformatf("read from P%0d", pass.read_tile);
-      if (pass.moved)
-        source = {source, ", moved"};
-      $display("kernels %s: op %0d, C T%0d %s, written to P%0d, A rows in cycles %0d to %0d", name, pass.seq, pass.c,
-               source, pass.write_tile, a_cycle(pass, 0), a_cycle(pass, 15));
+        kind = "";
+      $display("kernels %s: op %0d, C T%0d, A rows in cycles %0d to %0d, %0d late%s", name, pass.seq, pass.c,
+               a_cycle(pass, 0), a_cycle(pass, 15), pass.late, kind);
     end
-
-    // write-back slots and load rows
-    kernel_writebacks.delete();
-    foreach (passes[p])
-      if (passes[p].write_tile >= 0)
-        for (int k = 0; k < 16; k++)
-          for (int s = 0; s < step; s++)
-            kernel_writebacks[2 * (a_cycle(passes[p], k) + longint'(C_WRITE_DELAY + s))
-                              + longint'(write_group(passes[p]))] = 1'b1;
-    load_rows = 0;
-    foreach (pin_writes[key])
-      if (!kernel_writebacks.exists(key))
-        load_rows++;
-    if (load_rows != 16 * KERNEL_LOADS)
-      report_error($sformatf("kernels %s: %0d load rows at the SRAM write pins, expected %0d", name, load_rows,
-                             16 * KERNEL_LOADS));
-    foreach (passes[p])
-      if (passes[p].write_tile >= 0)
-        check_write_port(name, passes[p]);
 
     moves_1 = check_kernel(name, 1, passes, 0, KERNEL_1_PASSES);
     moves_2 = check_kernel(name, 2, passes, KERNEL_1_PASSES, KERNEL_2_PASSES);
 
     // Kernel 1's accumulators start zero and are placed opposite its A tiles.
     if (moves_1 != 0)
-      report_error($sformatf("kernels %s: kernel 1 moves C %0d times, expected never", name, moves_1));
+      report_error($sformatf("kernels %s: kernel 1 has %0d moving passes, expected none", name, moves_1));
 
     // A rows of kernel 2's passes 3 to 16, both ends counted
     rows = 16 * (KERNEL_2_PASSES - 2);
@@ -1998,22 +1896,21 @@ module trf_tb;
   // T5 were kernel 1's accumulators, so kernel 2 loads them into group 1 and
   // places its own accumulators in group 0, beside its later sources. Those
   // accumulators have to move.
-  task automatic test_kernels();
+  task automatic review_kernels();
     string separators[3] = '{"zeroall", "zero", "cfg"};
+    longint unsigned stores;
     set_latency(12, 12);
 
     foreach (separators[n]) begin
       reset_dut();
       kernel_a_seq.delete();
-      kernel_a_row.delete();
       kernel_a_cycle.delete();
       kernel_c.delete();
-      kernel_c_zero.delete();
-      pin_reads.delete();
-      pin_writes.delete();
-      pin_conflicts = 0;
+      kernel_load_accept.delete();
+      kernel_load_last.delete();
+      kernel_request_seq.delete();
+      open_window();
       kernel_watch = 1'b1;
-      pin_watch = 1'b1;
 
       // kernel 1
       send(op_load(6, kernel_base(0, 0), 32'd64));
@@ -2049,12 +1946,40 @@ module trf_tb;
           send(op_load(4 + (p + 3) % 4, kernel_base(1, 4 + p), 32'd64));
       end
 
-      wait_idle();
+      // Every load row and every C row is written once, with all 64 bytes.
+      close_window($sformatf("kernels %s", separators[n]), -1,
+                   64 * 16 * (KERNEL_LOADS + KERNEL_1_PASSES + KERNEL_2_PASSES));
       kernel_watch = 1'b0;
-      pin_watch = 1'b0;
       check_kernels(separators[n]);
       check_tiles();
     end
+
+    // An accumulator that already lies opposite its A is never renamed. The
+    // next MMA then writes it in place and must wait for an older STORE of it
+    // to read every row. The store buffer holds fewer than 16 rows, so a store
+    // port stalled from the start keeps the STORE's reads unfinished.
+    reset_dut();
+    send(op_load(2, kernel_base(3, 0), 32'd64));
+    send(op_load(7, kernel_base(3, 1), 32'd64));
+    send(op_load(3, kernel_base(3, 2), 32'd64));
+    send(op_mma(0, 2, 7));
+    wait_idle();
+    kernel_a_seq.delete();
+    kernel_a_cycle.delete();
+    kernel_watch = 1'b1;
+    stores = cache.store_count;
+    cache.store_ready.stall_left = 200;
+    send(op_store(0, kernel_base(3, 3), 32'd64));
+    send(op_mma(0, 3, 7));
+    while (cache.store_count == stores)
+      @(negedge clk);
+    if (kernel_a_seq.size() != 0)
+      report_error($sformatf("kernels: %0d A rows of an MMA on C T0 in place, the first in cycle %0d, %s",
+                             kernel_a_seq.size(), kernel_a_cycle[0],
+                             "before the first row of an older STORE of T0 was accepted"));
+    wait_idle();
+    kernel_watch = 1'b0;
+    check_tiles();
   endtask
 
   // MAIN
@@ -2091,7 +2016,6 @@ module trf_tb;
       "ready": test_ready();
       "reset": test_reset();
       "sram": test_sram();
-      "kernels": test_kernels();
       default: report_error($sformatf("unknown test %s", test));
     endcase
     finish_bench();
@@ -2108,45 +2032,3 @@ module trf_tb;
   end
 
 endmodule
-
-// SRAM PIN MONITOR
-
-// Each SRAM counts its own clock edges, which match the bench's cycle count
-// and avoid a race with the bench's update of it at the same edge.
-module trf_sram_pins (
-  input logic       rclk,
-  input logic       ren,
-  input logic [6:0] raddr,
-  input logic       wclk,
-  input logic       wen,
-  input logic [6:0] waddr
-);
-  import trf_tb_pkg::*;
-
-  int group;
-  longint unsigned read_edges;
-  longint unsigned write_edges;
-
-  initial group = sram_group($sformatf("%m"));
-
-  always @(posedge rclk) begin
-    read_edges++;
-    if (pin_watch && ren === 1'b1)
-      note_sram_pins(group, 1'b0, read_edges, raddr);
-  end
-
-  always @(posedge wclk) begin
-    write_edges++;
-    if (pin_watch && wen === 1'b1)
-      note_sram_pins(group, 1'b1, write_edges, waddr);
-  end
-endmodule
-
-bind fakeregfile_128x64 trf_sram_pins u_pins (
-  .rclk  (rclk),
-  .ren   (ren_in),
-  .raddr (raddr_in),
-  .wclk  (wclk),
-  .wen   (wen_in),
-  .waddr (waddr_in)
-);

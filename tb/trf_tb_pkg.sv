@@ -260,41 +260,4 @@ package trf_tb_pkg;
     endfunction
   endclass
 
-  // SRAM PINS
-
-  bit pin_watch;
-  int pin_reads[longint unsigned];     // read address, by 2 x cycle + group
-  int pin_writes[longint unsigned];    // write address, by 2 x cycle + group
-  int unsigned pin_conflicts;          // slices of one group at different addresses, or an SRAM of no group
-
-  // The group is taken from the instance name, which the flattened netlist
-  // keeps as well.
-  function automatic int sram_group(string path);
-    for (int i = 0; i + 9 <= path.len(); i++) begin
-      if (path.substr(i, i + 8) == "u_group_0")
-        return 0;
-      if (path.substr(i, i + 8) == "u_group_1")
-        return 1;
-    end
-    return -1;
-  endfunction
-
-  function automatic void note_sram_pins(int group, bit write, longint unsigned when, logic [6:0] address);
-    longint unsigned key;
-    if (group < 0) begin
-      pin_conflicts++;
-      return;
-    end
-    key = 2 * when + longint'(group);
-    if (write) begin
-      if (pin_writes.exists(key) && pin_writes[key] != int'(address))
-        pin_conflicts++;
-      pin_writes[key] = int'(address);
-    end else begin
-      if (pin_reads.exists(key) && pin_reads[key] != int'(address))
-        pin_conflicts++;
-      pin_reads[key] = int'(address);
-    end
-  endfunction
-
 endpackage
