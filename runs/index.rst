@@ -37,6 +37,9 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 029 sign-off trf-1500, clean      2f09618     +14.1    0        +9.7      0         230     11,852
 030 release run trf, clean clone  376d341     +12.9    0        +9.6      0         254     11,754
 030 release run trf-1500          376d341     +14.1    0        +9.7      0         230     11,852
+035 trf, read clock lead 150 ps   56e0693+    +7.4     0        +10.9     n/a       0       12,138
+035 trf, read clock lead 115 ps   56e0693+    -107.2   n/a      n/a       910       n/a     n/a
+035 trf, read clock lead 130 ps   56e0693     +11.1    0        +10.8     n/a       0       11,910
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -53,6 +56,10 @@ Rows 027 and 028 are the 1.5 GHz grade, trf-1500, at 666 ps. Its row with
 the SLVT port gates gives sign-off's slack and DRC count (M4.S.2, inside the
 SRAM abstract), the other two the ECO stage's own figures. Run 029 gives
 sign-off's figures of both grades, DRC as the M4.S.2 count.
+Rows 035 are trf's flow with the new SRAM derates from synthesis, the
+ECO stage's own figures (one session with both corners), DRC the router's
+count. The 115 ps row stopped at global route with the overflow given, and
+its area was not read. Area there is the ECO stage's cell area.
 
 Records
 -------
@@ -91,3 +98,5 @@ Records
 - ``032-trf-dense-closure.rst``: the trf-dense floorplan kept (pinless SRAM halos, trf's west order), the runs tried and not kept, utilization and density by region of the routed layout
 - ``033-release-3.0-signoff.rst``: the clean sign-off and record of the three levels for release 3.0, one clean clone a level, trf-dense's checks and own checks, the layouts' hashes
 - ``034-release-3.0.rst``: the release runs of the three levels of release 3.0
+- ``035-rename-and-sram-derates.rst``: the accumulator move while passes are in flight, the held last row of a moving pass, the SRAM derates by corner and the read clock's lead
+- ``036-release-4.0-signoff.rst``: the clean sign-off and record of the three levels laid out afresh for release 4.0
