@@ -9,13 +9,13 @@ RTL. The ports and their behaviour are given in the interface specification,
 and the design in the specification.
 
 The block comes in two speed grades with one footprint (section Speed
-grades). Except where that section gives the 1.5 GHz grade's, the figures
-below are those of release 1.3.1, the 1.4 GHz grade ``trf``, which is
-release 1.3's layout with a change in metal (section Metal-only change of
-release 1.3.1).
-They come from the layout of commit 3498381, which the full sign-off of run
-025 measured, and where a figure names run 022, release 1.3's, run 025 read
-the same. Each names the run or the report it is read from.
+grades) and a derivative for a shorter slot (section Derivatives). Except
+where those sections give the other levels', the figures below are those of
+release 4.0's layout of the 1.4 GHz grade ``trf``, which is placed and
+routed from the release's RTL. They come from the sign-off of run 036
+on that layout or from the make report named beside them. Figures that rest
+on the SRAM's placeholder model (timing through the SRAMs, power and drop)
+are estimates.
 
 Views
 -----
@@ -49,13 +49,15 @@ either in the same slot of its floorplan without change.
 ============== ========= ======================= ============================== ======================
 Grade          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf``        1.4 GHz   1.3.1, 96accb1          ``views/``                     025, release run 026
-``trf-1500``   1.5 GHz   2.0, 376d341            ``views/trf-1500/``            029, release run 030
+``trf``        1.4 GHz   4.0                     ``views/``                     036
+``trf-1500``   1.5 GHz   4.0                     ``views/trf-1500/``            036
 ============== ========= ======================= ============================== ======================
 
 Both grades are the same RTL, the same outline (305.64 by 76.41 um), the
 same pins with the same shapes on the same edges in the same order, the
-same SRAM places, supply grid, scan chains and spare cells. The macro name
+same SRAM places, supply grid and spare cells, and 16 scan chains. Each is
+placed and routed on its own, so the chains differ by one flop (17,147
+flops on trf, 17,146 on trf-1500, from each stitch report). The macro name
 in both LEFs is ``trf``. ``make GRADE=trf-1500 grades-check`` compares the
 1.5 GHz grade's LEF and pin order with ``views/trf.lef`` and
 ``views/pin_order.txt``: footprint, every pin's direction, use and shapes,
@@ -72,38 +74,44 @@ bins its cores loads the views of the grade it closes at. The SDC of
 budgets are the same in picoseconds, so a neighbour closed against trf's
 budgets needs no change.
 
-The figures of the 1.5 GHz grade that differ from trf's, from run 029. The
-clock figures come from ``make GRADE=trf-1500 clock-report``
-(``build/trf-1500/views/clock_SS.rpt`` and ``clock_FF.rpt``), measured as for
-trf in the section Clock, without derates, in ps.
+The figures of the 1.5 GHz grade that differ from trf's, from run 036. The
+clock figures come from ``make clock-report`` and ``make GRADE=trf-1500
+clock-report`` (``build/trf-1500/views/clock_SS.rpt`` and ``clock_FF.rpt``),
+measured as for trf in the section Clock, without derates, in ps, the SLVT
+counts from ``make vt-report`` and the leakage from ``make
+power-units-report``. Power, drop and every path through an SRAM are
+estimates.
 
 ======================================= ================ ================
 Figure                                  trf              trf-1500
 ======================================= ================ ================
 Clock period, functional                714 ps           666 ps
-Register insertion delay at SS, late    277.7 to 330.1   277.2 to 332.8
-Mean register insertion at SS, late     300.8            297.1
-Register insertion delay at FF, late    166.1 to 207.3   163.6 to 210.1
-Port registers from the mean, func      16.6 ps          18.4 ps
-Setup slack SS, hold slack FF           +12.9, +9.6 ps   +14.1, +9.7 ps
-Power on the workload                   183.8 mW         195.2 mW
-Logic leakage, typical                  28.2 uW          30.6 uW
-Static drop, VDD and VSS                2.52%, 2.26%     2.67%, 2.61%
-SLVT cells                              0                19 (0.03%)
+Register insertion delay at SS, late    285.9 to 369.9   308.1 to 367.8
+Mean register insertion at SS, late     310.6            329.6
+Register insertion delay at FF, late    163.5 to 236.9   182.3 to 226.9
+Port registers from the mean, SS late   19.0 ps          25.5 ps
+Setup slack SS, hold slack FF           +16.1, +9.2 ps   +9.3, +8.4 ps
+Power on the workload                   184.2 mW         198.2 mW
+Logic leakage, typical                  28.7 uW          32.4 uW
+Static drop, VDD and VSS                2.52%, 2.05%     2.70%, 2.25%
+SLVT cells                              0                25 (0.03%)
 ======================================= ================ ================
 
-A core whose tree drives either grade can keep one clock latency for the
-slot: the two grades' mean register insertion delays at SS lie within 4 ps
-of each other. The faster grade's 19 SLVT cells are the clock gates of the
-port banks whose enables come from input ports, which take their setup time
-out of the port budgets; its logic leaks 2.4 uW more than trf's. Its drop
-stays within the block's 3% share at its own power, with the same bumps.
+The two grades' mean register insertion delays at SS differ by 19.0 ps, so
+a core that takes either grade in one slot must set the clock latency of
+the grade it places (section Clock). The faster grade's 25 SLVT cells are
+the 19 clock gates of the port banks whose enables come from input ports,
+which take their setup time out of the port budgets, and six registers of
+the adders' first stage in five lanes. Its logic leaks 3.7 uW more than
+trf's, 0.7 uW of it in the SLVT cells (``make GRADE=trf-1500
+power-units-report`` on the power table of run 036). Its drop stays within
+the block's 3% share at its own power, with the same bumps.
 
 Derivatives
 -----------
 
-``trf-dense`` is release 3.0's derivative for a denser core floorplan: the
-same RTL and constraints at 1.4 GHz in a die of trf's width and 90% of its
+``trf-dense``, first released in 3.0, is the derivative for a denser core
+floorplan: the same RTL and constraints at 1.4 GHz in a die of trf's width and 90% of its
 area, 305.64 by 68.58 um (20,960.8 um2). A core whose floorplan leaves the
 block 68.58 um of depth takes ``trf-dense``; one that leaves 76.41 um takes
 ``trf`` or ``trf-1500``.
@@ -111,7 +119,7 @@ block 68.58 um of depth takes ``trf-dense``; one that leaves 76.41 um takes
 ============== ========= ======================= ============================== ======================
 Level          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf-dense``  1.4 GHz   3.0, 9bbc368            ``views/trf-dense/``           033, release run 034
+``trf-dense``  1.4 GHz   4.0                     ``views/trf-dense/``           036
 ============== ========= ======================= ============================== ======================
 
 Its views are built by ``make GRADE=trf-dense views`` into
@@ -142,32 +150,35 @@ edge), and sign-off's frozen check holds its pin order to trf's final DEF.
 The supply grid keeps trf's straps and pitches. The bumps keep their 50 um
 pitch, with each rail's two bump rows at y 9.29 and 59.29 um, and
 ``signoff/trf-dense.toml`` lists the feed points. The figures that differ
-from trf's, from the layout of run 033, in the units of the section Clock:
+from trf's come from run 036, and the clock, SLVT and leakage figures from
+``make GRADE=trf-dense`` with ``clock-report``, ``vt-report`` and
+``power-units-report``, in the units of the section Clock. Power, drop and
+every path through an SRAM are estimates.
 
 ======================================= ================ ================
 Figure                                  trf              trf-dense
 ======================================= ================ ================
 Die                                     305.64 x 76.41   305.64 x 68.58
-Register insertion delay at SS, late    277.7 to 330.1   276.6 to 335.0
-Mean register insertion at SS, late     300.8            303.0
-Register insertion delay at FF, late    166.1 to 207.3   168.2 to 213.6
-Mean register insertion at FF, late     183.8            187.9
-SRAM clock pins at SS, late, mean       247.9            248.0
-Setup slack SS, hold slack FF           +12.9, +9.6 ps   +16.5, +8.9 ps
-Power on the workload                   183.8 mW         183.8 mW
-Logic leakage, typical                  28.2 uW          34.0 uW
-of which SLVT                           0                6.9 uW
-Static drop, VDD and VSS                2.52%, 2.26%     2.84%, 2.31%
-SLVT cells                              0                650 (0.9%)
+Register insertion delay at SS, late    285.9 to 369.9   277.1 to 346.0
+Mean register insertion at SS, late     310.6            302.3
+Register insertion delay at FF, late    163.5 to 236.9   169.8 to 206.9
+Mean register insertion at FF, late     186.1            181.5
+SRAM clock pins at SS, late, mean       230.0            218.0
+Setup slack SS, hold slack FF           +16.1, +9.2 ps   +10.8, +9.9 ps
+Power on the workload                   184.2 mW         186.4 mW
+Logic leakage, typical                  28.7 uW          31.1 uW
+of which SLVT                           0                0.14 uW
+Static drop, VDD and VSS                2.52%, 2.05%     2.86%, 2.20%
+SLVT cells                              0                6 (0.01%)
 ======================================= ================ ================
 
-A core that hosts both outlines can keep one clock latency: the mean
-register insertion delays differ by 2 to 4 ps. The derivative's 650 SLVT
-cells sit on the adder's first two stages and balance them against its
-faster round stage (specification, section Derivative trf-dense). They
-leak 6.9 uW. The drop on VDD is 0.3 points higher than trf's, since the
-same power comes from the same bumps over a shorter die, and stays under
-the 2.85% allowed for the block.
+The mean register insertion delays differ by 8.3 ps at SS and 4.6 ps at
+FF, so a core that hosts both outlines must set the clock latency of each
+(section Clock). The derivative's six SLVT cells sit in the adders of lanes
+7 and 8, four of them ``r2_sum`` registers, and leak 0.14 uW. The drop on
+VDD is 0.3 points higher than trf's, since about the same power comes from
+the same bumps over a shorter die. It stays under the block's 3% share but
+lies 0.01 points over the project's aim of 2.85%.
 
 Clock
 -----
@@ -184,36 +195,47 @@ than the neighbours' port registers by the block's mean insertion delay, so
 that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
-``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (33.1 ps of slew at SS,
-15.7 ps at FF), without derates, in ps. They come from the layout of run 022.
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (32.9 ps of slew at SS,
+15.6 ps at FF), without derates, in ps.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,306 registers      early    263.6    281.1    312.9    49.3
-SS      17,306 registers      late     277.7    300.8    330.1    52.4
-SS      32 SRAM clock pins    early    222.0    236.3    247.0    25.0
-SS      32 SRAM clock pins    late     234.3    247.9    259.5    25.2
-FF      17,306 registers      early    158.9    173.2    197.9    39.0
-FF      17,306 registers      late     166.1    183.8    207.3    41.2
-FF      32 SRAM clock pins    early    141.0    147.9    155.3    14.3
-FF      32 SRAM clock pins    late     147.8    155.1    161.7    13.9
+SS      17,301 registers      early    269.5    291.6    353.4    83.9
+SS      17,301 registers      late     285.9    310.6    369.9    83.9
+SS      32 SRAM clock pins    early    163.1    221.8    274.9    111.7
+SS      32 SRAM clock pins    late     167.3    230.0    286.2    118.9
+FF      17,301 registers      early    155.1    176.5    227.9    72.9
+FF      17,301 registers      late     163.5    186.1    236.9    73.4
+FF      32 SRAM clock pins    early    97.7     137.0    170.7    73.0
+FF      32 SRAM clock pins    late     100.3    141.9    176.9    76.6
 ======= ===================== ======== ======== ======== ======== ========
 
-Early and late differ by 2 to 5% even without derates, because the timer
+Early and late differ by 3 to 7% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,892 port registers on their own. Their
-mean is within 2 ps of the mean of all registers, and sign-off found every
-port register within 16.6 ps of it in the functional mode and every register
-within 30.6 ps in shift (run 022). Sign-off allows 5% of the mode's period
-(35.7 ps and 250 ps), and the project aims at 30 ps. The registers spread
-over 49.3 ps at SS (78.4 ps in release 1.2.1). The latest are those behind
-the few clock gates whose registers span 90 um or more, such as the
-write-back valid copies; record 021 traces the tree.
+the block's 5% derates, and the 2,895 port registers on their own. Their
+mean is 4.6 ps earlier than the mean of all registers at SS, and every port
+register lies within 19.0 ps of that mean (late, without derates).
+Sign-off allows 5% of the mode's period (35.7 ps in the functional mode and
+250 ps in shift), and the project aims at 30 ps. Sign-off's own figures for
+the port registers, 16.6 ps in the functional mode and 30.6 ps in shift,
+were measured on release 1.3.1's layout (run 025) and are not given here
+for release 4.0's.
+
+The registers spread over 83.9 ps at SS, against 49.3 ps on the layout of
+releases 1.3 and 1.3.1 and the project's aim of 40 ps. ``make clock-trace``
+(``build/trf/views/clock_trace.rpt``) puts the latest registers behind the
+sequencer's two read address gates, each with 56 registers over about
+100 um, and behind the load unit's rotator and line gates. The middle 98%
+of the registers lie within 58.5 ps of each other.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
-inputs, which is why their insertion delay is shorter. They need nothing
-from the parent's tree.
+inputs, which is why their insertion delay is shorter. The flow aims the
+read clocks (``rclk``) 130 ps and the write clocks (``wclk``) 50 ps ahead of
+those registers' mean arrival at SS, so the 32 pins spread widely. The read
+clock's lead gives the SRAM read stage the time that the derated SRAM
+takes (specification, section SRAM read stage). The SRAM clock pins need
+nothing from the parent's tree.
 
 Op set
 ------
@@ -263,14 +285,14 @@ The budgets assume this of each neighbour:
   the 300 ps like any other input, since each decides its port register's
   hold in the same cycle.
 
-Three things about the Liberty views need care:
+Four things about the Liberty views need care:
 
 - The SRAM's placeholder model has one typical corner with flat tables, so
   every arc through an SRAM is an estimate in both views. The constraints
   take its arcs to each corner by the ratio of the kit's flop tables (1.60
-  late at SS on delay and setup, 0.67 early at FF, derived in the
-  specification, section SRAM read stage), and each view is written with its
-  own corner's figures.
+  late at SS on delay and setup, 0.67 early at FF, with the hold check kept
+  at 50 ps, derived in the specification, section SRAM read stage), and each
+  view is written with its own corner's figures.
 - The hand-off SDC carries those SRAM derates as a table picked by the Tcl
   variable ``timing_corner`` (``slow``, ``fast`` or ``typical``), which a top
   sets before reading the file for each corner. Left unset, the file takes
@@ -336,12 +358,13 @@ neighbour's chain is the chip's to add.
 ====== ============ ==================
 Chains Flops each   ``scan_out[i]``
 ====== ============ ==================
-0-15   1,072        ``scan_in[i]`` as shifted in
+0-10   1,072        ``scan_in[i]`` as shifted in
+11-15  1,071        ``scan_in[i]`` inverted
 ====== ============ ==================
 
 The lengths come from the stitch report (``build/trf/stitch/chains.rpt``)
 and the polarities from the scan check's chain list
-(``build/trf/checks/scan/chains.txt``), 17,152 flops in all (run 022). The
+(``build/trf/checks/scan/chains.txt``), 17,147 flops in all. The
 154 spare flops are on no chain.
 
 ``scan_en`` high selects shift and also enables every clock gate. It is held
@@ -350,8 +373,8 @@ maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
 that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
 functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +926 ps at SS (run 022). ``scan_en`` must therefore change
-only while the clock runs at the shift period, and the capture cycle after a
+slack in shift is +1,210.4 ps at SS (run 036). ``scan_en`` must therefore
+change only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
 
 Spare cells
@@ -364,7 +387,10 @@ whole core and on denser grids at the west end (op queue and rename), in the
 west half of the north band (sequencer) and along the south edge (lane
 controls), and none lies within 5 um of an SRAM pin edge. Every control
 register has at least one spare flop and four spare gates within 20 um
-(``make spare-report``, section Spare cells of the specification).
+(``make spare-report``, section Spare cells of the specification). On
+release 4.0's layout the report finds at least 2 spare flops and 18 spare
+gates within 20 um of each of the 2,137 control registers, the fewest at the
+sequencer's read address registers.
 
 ============= ======================= ===== =======================================================
 Instance      Cell                    Count Connections
@@ -386,10 +412,9 @@ Instance      Cell                    Count Connections
 An instance's full name is ``spare_cNN_`` followed by the name in the table,
 with NN the cluster's number (``spare_c07_nand2_1``). The report
 ``build/trf/spares/spare_report.rpt`` lists every cluster's place, and the
-insertion record every cell's (``build/trf/spares/spares.csv`` of the build
-that placed them, ``build/base/source/build/trf/spares/spares.csv`` for
-release 1.3.1, whose cells are release 1.3's). The cells are
-placed fixed, and the flow never sizes, moves, buffers or removes them.
+insertion record (``build/trf/spares/spares.csv``) every cell's. The cells
+are placed fixed, and the flow never sizes, moves, buffers or removes them.
+Release 4.0's layouts use none of them.
 
 A metal-only change uses them as follows:
 
@@ -408,41 +433,10 @@ A metal-only change uses them as follows:
 Metal-only change of release 1.3.1
 ----------------------------------
 
-Release 1.3.1 is release 1.3's layout with op ``ZEROALL`` added in spare
-cells and wiring alone. No cell was added, moved, resized or removed, and
-the pins, their order and the outline are those of 1.3, so the LEF and the
-pin order file are unchanged. The netlist, the GDS, the SPEF and the timing
-views are new.
-
-With release 1.3's masks taken as fixed, only these masks change:
-
-====================================== ================================================
-Masks                                  Release 1.3.1 against 1.3
-====================================== ================================================
-M1, V1, M2, V2, M3, V3, M4             New and trimmed wires and vias of 27 nets
-Front-end layers, V4 to V8, M5 to M9   Unchanged, held by sign-off's frozen check
-====================================== ================================================
-
-The change took 9 of the 1,309 spare cells:
-
-============ ====== ===== ============ ========================================
-Kind         Spares Used  Left         Clusters used
-============ ====== ===== ============ ========================================
-NOR2         154    3     151          13 (2), 27
-NAND2        231    2     229          41 (2)
-AOI22        77     1     76           13
-INVx1        154    1     153          27
-INVx3        77     2     75           41, 55
-Other kinds  616    0     616
-============ ====== ===== ============ ========================================
-
-``build/trf/metal_eco/spares_used.rpt`` names each spare and the gate it
-became, ``build/trf/metal_eco/nets_changed.rpt`` every net whose pins
-changed, and ``make eco-report`` (``build/trf/metal_eco/layers.rpt``) the
-layers each net changed on. Record 024 has the patch and how its wiring was
-kept off the upper masks. The flop spares were not needed, and every
-control register still has a spare flop and four spare gates within 20 um
-(``make spare-report``).
+Release 1.3.1 made op ``ZEROALL`` in spare cells and metal on release 1.3's
+layout. Release 4.0 lays ``trf`` out afresh from the RTL, which has the op,
+so no level carries that change. Its scripts stay in the tree outside the
+build and CI, and they run at commit cf87498.
 
 Power
 -----
@@ -472,23 +466,25 @@ The block's share of the static drop is 3% on each rail, from the bumps to the
 cell rails. The package and bumps lie outside that share and must come from
 the chip's own budget, because the drops add.
 
-==================================== ================ ==========
-Figure                               Value            Source
-==================================== ================ ==========
-Power on the workload                183.8 mW         run 022
-of which the 16 SRAMs                147.2 mW         run 022
-Power on the stores run              158.2 mW         record 022
-Static drop, VDD                     2.52% (17.6 mV)  run 022
-Static drop, VSS                     2.26% (15.8 mV)  run 022
-==================================== ================ ==========
+==================================== ==================== ==========
+Figure (*estimate*)                  Value                Source
+==================================== ==================== ==========
+Power on the workload                184.2 mW             run 036
+of which the 16 SRAMs                147.2 mW             run 036
+Static drop, VDD                     2.52% (17.7 mV)      run 036
+Static drop, VSS                     2.05% (14.4 mV)      run 036
+==================================== ==================== ==========
 
-The SRAM figures rest on the placeholder model. The analysis gives each SRAM
-the power of its placeholder Liberty, 7.7 mW, plus the 1.5 mW of the limits,
-about 9.2 mW in all, where the requirements give 1.5 mW. The drop is
-therefore pessimistic, most of all around the SRAMs, and the worst VDD point
-is at the east-most SRAM (``u_group_1.g_slice[7]``). With 1.5 mW per SRAM
-the workload would draw about 65 mW. Most of the drop at that SRAM lies in
-the M8 straps that carry the current east from the last VDD bump column at
+The stores run drew 158.2 mW on release 1.3's layout (record 022). It was
+not measured again on release 4.0's.
+
+All these figures rest on the SRAM's placeholder model. The analysis gives
+each SRAM the power of its placeholder Liberty, 7.7 mW, plus the 1.5 mW of
+the limits, about 9.2 mW in all, where the requirements give 1.5 mW. The
+drop is therefore pessimistic, most of all around the SRAMs, and the worst
+VDD point is at the east-most SRAM (``u_group_1.g_slice[7]``). With 1.5 mW
+per SRAM the workload would draw about 61 mW. Most of the drop at that SRAM
+lies in the M8 straps that carry the current east from the last VDD bump column at
 x 265.3 um, and in M9 (run 008), so a chip with a bump column nearer the east
 edge lowers it.
 
@@ -497,18 +493,18 @@ Physical hand-off
 
 The die is 305.64 by 76.41 um. The rows span its full width but leave one
 row of sites (0.27 um) empty at the north and south edges, so the core runs
-from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The scan
-netlist and the SRAMs fill 62.6% of the core when it is planned, and the
+from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The
 routed cells (standard cells without taps and fill, and the SRAMs) fill
-70.6% (run 022) of it, the 1,309 spare cells with 0.68%. The core's edge rails, VSS on the south core edge and VDD on
+70.7% of it (cell areas from ``make vt-report`` and the SRAMs' LEF size),
+the 1,309 spare cells with 0.68% (``make spare-report``). The core's edge rails, VSS on the south core edge and VDD on
 the north one, and the via stacks on them lie at least 243 nm inside the
 outline.
 
 No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
 pins and labels end at or inside the die on all four edges. ``make
 outline-check`` reads every layer of the flattened GDS against the DEF's
-die and found none in runs 013, 017, 019 and 022. An abutting block needs no clearance from
-this block beyond what the LEF shows. The M8 and M9 straps and supply pins
+die and found none on release 4.0's layout. An abutting block needs no
+clearance from this block beyond what the LEF shows. The M8 and M9 straps and supply pins
 run from y 0.261 to 76.149 um and reach the east and west edges.
 
 Signal pins are on M5 on the north and south edges and on M4 on the west
@@ -557,38 +553,45 @@ again, because it does not pair the layout's copies of registers that load
 on a clock gate, and its row is back (records 019, 022 and 025); the release
 runs of 1.2.1, 1.3 and 1.3.1 fail on both rows (records 020, 023 and 026).
 Both stand in ``signoff/pending``, each with an own check in its place.
-Release 2.0's 1.5 GHz grade has the same two rows of its own, with their
-causes read again on its layout (run 029), and its release run is recorded
-in record 030. Release 3.0's derivative ``trf-dense`` has the same two rows
-too, read again on its layout (runs 033 and 034).
+Release 2.0's 1.5 GHz grade has the same two rows of its own (run 029), and
+release 3.0's derivative ``trf-dense`` too (runs 033 and 034). Run 036 read
+both causes again on each of release 4.0's three layouts, and ``make
+drc-sram-check`` passed on each level's markers.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          254 markers inside the SRAM's abstract (runs   Expect them in the chip's DRC wherever the
-                                 022, 025), each between a signal pin and a     kit's ``fakeregfile_128x64`` abstract is
+``trf:drc:rule/M4.S.2``          260 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
+                                 036), each between a signal pin and a          kit's ``fakeregfile_128x64`` abstract is
                                  stripe, 24 nm against 40 nm                    used. Only a corrected abstract clears them
-``trf:rtl``                      447 register copies unpaired, 5,712 next       Use ``make equiv``'s proof of the final
-                                 states reported as differing; the ungated      netlist against the RTL (both jobs), or an
-                                 RTL passes 7 of 7 on the same flow             equivalence tool that pairs register copies
-``trf-1500:drc:rule/M4.S.2``     230 markers inside the SRAM's abstract (run    As for trf
-                                 029), the same pin and stripe pairs
-``trf-1500:rtl``                 452 registers unpaired (trf's 447 copies and   Use ``make GRADE=trf-1500 equiv``'s proof, as
-                                 the four ``array_b_row`` port registers),      for trf
-                                 5,746 next states reported as differing
-``trf-dense:drc:rule/M4.S.2``    234 markers inside the SRAM's abstract, the    As for trf
-                                 same pin and stripe pairs
-``trf-dense:rtl``                446 register copies and 5 RTL registers        Use ``make GRADE=trf-dense equiv``'s proof, as
-                                 unpaired, 5,878 next states reported as        for trf
+``trf:rtl``                      445 registers of the netlist (the layout's     Use ``make equiv``'s proof of the final
+                                 register copies and the four ``array_b_row``   netlist against the RTL (both jobs), or an
+                                 port registers) and 9 of the RTL unpaired,     equivalence tool that pairs register copies
+                                 5,682 next states reported as differing
+``trf-1500:drc:rule/M4.S.2``     260 markers inside the SRAM's abstract (run    As for trf
+                                 036), the same pin and stripe pairs
+``trf-1500:rtl``                 445 registers of the netlist and 9 of the RTL  Use ``make GRADE=trf-1500 equiv``'s proof, as
+                                 unpaired, as on trf, 5,553 next states         for trf
+                                 reported as differing
+``trf-dense:drc:rule/M4.S.2``    234 markers inside the SRAM's abstract (run    As for trf
+                                 036), the same pin and stripe pairs
+``trf-dense:rtl``                441 registers of the netlist and 5 of the RTL  Use ``make GRADE=trf-dense equiv``'s proof, as
+                                 unpaired, 5,679 next states reported as        for trf
                                  differing
 ================================ ============================================== ==============================================
 
-The 1.5 GHz grade also misses two of the project's own clock aims, which no
-limit sets: its registers spread over 56.0 ps at SS against 40 ps, and its
-port registers lie 37.6 ps from the mean in shift against 30 ps. The latest
-registers are the read address copies of every slice (record 028). The
-spread lies inside the block and is covered by its own sign-off timing.
+Every level also misses the project's own clock spread aim, which no limit
+sets: its registers spread over 83.9 ps (trf), 59.7 ps (trf-1500) and
+68.9 ps (trf-dense) at SS against 40 ps (``make clock-report``, late, without
+derates). Their port registers meet the 30 ps aim in the functional mode,
+at most 19.0, 25.5 and 26.6 ps from the mean in the same reports.
+Sign-off's figures for the port registers in shift are not given here for
+release 4.0's layouts. The spread lies inside the block and is covered by
+its own sign-off timing.
 
-Apart from this, the kit's DRC deck reported 57,345 markers in 13 rules that
-stock blocks of the kit also break (runs 022 and 025), on the 50 of 248 windows that it
-samples. A chip's DRC will show them in every block of this kit.
+Apart from this, the kit's DRC deck reported 57,967 markers in 14 other
+rules on trf (run 036), on the 50 of 248 windows that it samples. On
+release 1.3.1's layout it reported 57,345 markers in 13 rules that stock
+blocks of the kit also break (run 025). The rules of release 4.0's markers
+were not compared with the stock blocks again. A chip's DRC will show such
+markers in every block of this kit.
