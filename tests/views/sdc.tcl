@@ -34,6 +34,10 @@ foreach file [list $sdc_file $::env(VIEWS_FINAL)/$design.v $spef_file] {
 }
 
 # DESIGN AT SS
+# Both constraint files pick their SRAM derates by timing_corner. Left unset
+# they take the slow figures late and the fast ones early, which is not the
+# slow corner that sign-off times here.
+set ::timing_corner slow
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
