@@ -77,6 +77,17 @@ check parasitics {
   set parasitics 1
 }
 
+# With ideal clocks the SRAM clock pins get the lead over their registers
+# that the tree gives them (sram_clock_leads), since the SRAM read stage is
+# closed with it.
+if {$stage eq "placed"} {
+  foreach inst [get_cells -filter "ref_name == $sram_master" *] {
+    foreach {clock_pin lead} $sram_clock_leads {
+      set_clock_latency [expr {-$lead}] [get_pins [get_full_name $inst]/$clock_pin]
+    }
+  }
+}
+
 # check_setup prints nothing for a design whose every endpoint is timed.
 check constrained {
   with_output_to_variable text {check_setup -verbose}
