@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 # LEVELS
-# trf runs at 1.4 GHz and is release 1.3.1's layout; trf-1500 runs at 1.5 GHz on the same RTL, outline and pins;
+# trf runs at 1.4 GHz; trf-1500 runs at 1.5 GHz on the same RTL, outline and pins;
 # trf-dense runs at 1.4 GHz on the same RTL in a die of trf's width and at most 90% of its area.
 # make GRADE=trf-1500 (or trf-dense) builds and checks one of them in build/GRADE.
 GRADE ?= trf

@@ -8,7 +8,10 @@ since: the clock gating of release 1.2, for the gating coverage of record
 015, the gating of the rotate amounts and write-back valids of release
 1.2.1, for release 1.2's final-netlist gating report (record 017), and op
 ``ZEROALL`` of release 1.3.1, at the request to clear every accumulator in
-one op (commit 7903de6), made in metal on release 1.3's layout. The die is
+one op (commit 7903de6), made in metal on release 1.3's layout. Release 4.0
+changes the rename unit and the sequencer so that an accumulator in its
+source's group moves also while passes on it are in flight (record 035),
+and lays out all three levels afresh. The die is
 fixed in the flow's settings. The core is inset by one row at the north and
 south edges (305.64 by 75.87 um, 23,189 um2): the scan netlist and SRAMs
 fill 62.6% of it when it is planned (release 1.1's netlist), and the routed
@@ -18,15 +21,105 @@ RTL, so it needed no RTL option to add a register, and its routed cells and
 SRAMs fill 71.0% of the core (run 029). Release 3.0 (trf-dense) changes no
 RTL either and puts the same design in a 305.64 by 68.58 um die.
 
-The RTL is at full size (``LANES`` = 16), with 51,324 synthesized cells in
-release 1.3.1 and 71,978 placed with 1,309 spare cells. The testbench with
+The RTL is at full size (``LANES`` = 16), with 51,751 synthesized cells in
+release 4.0 and 74,258 placed in trf, the spare cells among them. The testbench with
 its reference model (12 runs) passes at 16, 8 and 4 lanes, and coverage and
-mutants (30 of 30 caught) include the SRAM accesses that only the SRAM pins
-show.
+mutants (30 of 30 and 20 of 20 control mutants caught) include the SRAM
+accesses that the SRAM model counts.
 
 Each release is named by its commit on ``main``. The releases table, with
 the sign-off and release run of each, is in Palembang-TRF, section
 Releases.
+
+Release 4.0
+-----------
+
+Release 4.0 is the commit that adds run 036's rows of ``runs/signoff.csv``
+(sign-off run 036 on commit f43a2dd; the README's releases table names it). It changes
+the RTL and the constraints that all three levels are built from, and lays
+out each level afresh from synthesis. ``trf`` is no longer release 1.3's
+layout with a metal-only change: it is placed and routed from this RTL
+with the flow of the other levels. Its outline, pins and pin order are
+those of earlier releases (its LEF and pin order are byte-identical), so
+trf-1500's frozen check and trf-dense's pin references hold as before.
+
+- Accumulator moves (record 035). The rename unit moves a C that lies in
+  A's group on its next ``MMA`` also while passes on that C are in flight,
+  since same-C chaining already orders each row's read after the earlier
+  write-back. Before, the move waited for no pass in flight, which never
+  happened with two accumulators alternating, so every pass ran in place
+  at half rate (0.31 C rows per cycle over kernel 2's passes 3 to 16,
+  now 0.83 with the two moving passes counted).
+- Moving passes. A pass that reads A and C in one group holds its last A
+  row until its C pipeline is empty, so the pass after it has at most one
+  late A row (2, 3 and 7 cycles after the one before at 16, 8 and 4
+  lanes). A moving pass of 16 rows spans at most 29 x 16/``LANES`` + 21
+  cycles (37 at 16 lanes in the bench, 26 before the hold).
+- SRAM derates. The SRAM's typical view is taken to each corner by the
+  ratio of the kit's ``DFFHQNx1_ASAP7_75t_R`` clock-to-QN tables: 1.60
+  late on delay and setup check at SS, 0.67 early at FF, the 5% derate
+  included, and the hold check kept at its typical 50 ps (specification,
+  section SRAM read stage). The SRAM's clock to output at SS goes from 240
+  to 349 ps. The hand-off SDC carries the table, picked by
+  ``timing_corner``.
+- SRAM read clock. The read clock now leads the registers that drive the
+  SRAM by 130 ps (the write clock by 50 ps as before), which gives the
+  accumulate stage r1 its time back. The lead is bounded by hold on the
+  SRAM outputs in the flow's two-corner session.
+- Documents. The interface's Throughput paragraph gives the bursts and span
+  of a moving pass, the row spacing that makes short passes leave gaps, the
+  read slots that a B phase needs, and that a ``LOAD`` into the group of a
+  pass's C holds back its start. The Array port rules add that B phases do
+  not overlap. Review rows A6 and A7 hold the two faults.
+- Bench. The review run ends with kernel sections that drive two kernels
+  after ``ZEROALL``, eight ``ZERO`` ops or a ``CFG`` and judge each pass's
+  A rows at the array port.
+
+The figures below come from the clean sign-off of the three levels at
+commit f43a2dd (run 036). Figures marked (e) rest on the SRAM's
+typical-only model.
+
+=========================================== =============== =============== =================
+Figure (sign-off unless noted)              trf             trf-1500        trf-dense
+=========================================== =============== =============== =================
+Setup slack, functional, SS (e)             +16.1 ps        +9.3 ps         +10.8 ps
+Hold slack, FF (e)                          +9.2 ps         +8.4 ps         +9.9 ps
+Setup slack, shift, SS (e)                  +1,210.4 ps     +940.6 ps       +912.2 ps
+Port registers from the mean, func / shift  23.3 / 62.2 ps  26.5 / 35.4 ps  26.9 / 43.4 ps
+Register clock spread, SS (clock report)    83.9 ps         59.7 ps         68.9 ps
+Power on the workload (e)                   184.2 mW        198.2 mW        186.4 mW
+Clock network power (e)                     8.08 mW         10.43 mW        9.41 mW
+Static drop, VDD / VSS (e)                  2.52% / 2.05%   2.70% / 2.25%   2.86% / 2.20%
+Synthesized cells                           51,751          52,564          51,751
+Placed cells                                74,258          79,652          76,668
+Cell area                                   11,910 um2      12,387 um2      12,132 um2
+Utilisation                                 71.2%           73.3%           80.4%
+SLVT cells (own)                            0               25              6
+Accumulate stage spread (own) (e)           63.4 ps         32.3 ps         67.7 ps
+Wire length                                 526,503 um      536,208 um      549,404 um
+=========================================== =============== =============== =================
+
+Open at release 4.0
+~~~~~~~~~~~~~~~~~~~
+
+- No level is signed off. drc M4.S.2 (260, 260 and 234 markers inside the
+  SRAM abstract) and sign-off's RTL check (445, 445 and 441 gated layout
+  copies unpaired) stand as ``tool:`` rows of each level, with ``make
+  drc-sram-check`` and ``make equiv`` standing in. Release 4.0's release
+  runs were not made.
+- The register clock spread is 83.9, 59.7 and 68.9 ps at SS against the
+  40 ps aimed at, more than on release 3.0's layouts, and the shift port
+  registers lie 62.2, 35.4 and 43.4 ps from the mean against the project's
+  30 ps (sign-off's 250 ps is met). The latest registers are the read
+  address copies; the cause was not traced further.
+- Hold at FF is +9.2, +8.4 and +9.9 ps, under the ECO stage's own 11 ps
+  margin (sign-off's bar is met).
+- trf-dense's VDD drop is 2.86%, 0.01 points over the 2.85% aim.
+- A ``LOAD`` into the group of a pass's C holds back the pass's start even
+  when the ``LOAD`` is younger (68 cycles in the review run's kernel
+  sections). The interface states it; it is not repaired.
+- The kernel sections judge moves from the array port alone; record 035
+  lists their weaknesses.
 
 Release 3.0
 -----------

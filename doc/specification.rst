@@ -731,9 +731,10 @@ allowed. The ECO stage of ``trf-dense`` times the five accumulate stages
 before its repairs and swaps the paths of every stage whose worst slack
 lies more than 70 ps below the fastest stage's to SLVT cells of the same
 footprint, slowest cell first, as trf-1500's threshold plan does for
-setup (``stage_spread_target``). It took 650 cells (0.9%) on the r1, r2 and
-write paths and left the stages 70.6 ps apart. Nothing else in
-``trf-dense`` uses SLVT, and ``make check-slvt`` holds the share under 25%.
+setup (``stage_spread_target``). On release 4.0's layout, with the SRAM
+read clock's lead, it took 6 cells and left the stages 67.7 ps apart.
+Nothing else in ``trf-dense`` uses SLVT, and ``make check-slvt`` holds the
+share under 25%.
 
 The north and south pins keep trf's x positions, widths and layers, so the
 cache's and the array's columns line up as with trf. The west edge keeps
