@@ -40,6 +40,9 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 035 trf, read clock lead 150 ps   56e0693+    +7.4     0        +10.9     n/a       0       12,138
 035 trf, read clock lead 115 ps   56e0693+    -107.2   n/a      n/a       910       n/a     n/a
 035 trf, read clock lead 130 ps   56e0693     +11.1    0        +10.8     n/a       0       11,910
+036 sign-off trf, clean clone     f43a2dd     +16.1    0        +9.2      0         260     11,910
+036 sign-off trf-1500, clean      f43a2dd     +9.3     0        +8.4      0         260     12,387
+036 sign-off trf-dense, clean     f43a2dd     +10.8    0        +9.9      0         234     12,132
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -59,7 +62,8 @@ sign-off's figures of both grades, DRC as the M4.S.2 count.
 Rows 035 are trf's flow with the new SRAM derates from synthesis, the
 ECO stage's own figures (one session with both corners), DRC the router's
 count. The 115 ps row stopped at global route with the overflow given, and
-its area was not read. Area there is the ECO stage's cell area.
+its area was not read. Area there is the ECO stage's cell area. Rows 036
+give sign-off's figures, DRC as the M4.S.2 count.
 
 Records
 -------
