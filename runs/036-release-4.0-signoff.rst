@@ -98,6 +98,18 @@ registers lie 62.2 ps from the mean against 30.6 ps; the latest are the
 read address copies, behind the gates whose tree the SRAM read clock's
 taps now share. This was not traced further.
 
+CI
+--
+
+``.ci/run`` in a clean clone of commit f4b2fcb, with only ``PATH`` and an
+empty home folder, passed 32 of 32 steps from 00:10 to 01:05, among them
+``make GRADE=trf-1500 equiv`` and ``make GRADE=trf-dense equiv`` (both jobs
+equivalent) and every level's early sign-off. It has two steps fewer than
+before, the metal-only change's, and takes 55 minutes against the aim of
+30, since trf is now built from synthesis too. A run on commit 985ed4e had
+failed its flow check on trf's placed design (-7.0 ps, above) and was
+stopped.
+
 Not run: the release runs (``--release``) of release 4.0, for lack of time
 in the session; they would fail on the two ``tool:`` rows as every release
 run since 1.2.1 did.
