@@ -260,14 +260,25 @@ module trf_sequencer #(
   logic a_first;
   logic a_last;
 
-  // A pass that reads A and C from one group sends its last A row only once
-  // every C read of its own is done, so that the pass after it meets at most
-  // one of them.
+  // A pass that reads A and C from one group sends its first A row only once
+  // no C read of an earlier pass is still due on that group's port. Its own C
+  // reads then take the port in one block after its first rows, so it runs at
+  // half rate, and the pass after it meets its last C reads as one late row.
   logic a_shared;
   logic a_held;
+  logic [1:0] c_due;                       // a C read in the delay line reads this group
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      c_due[g] = 1'b0;
+      for (int j = 0; j < C_DELAY; j++) begin
+        c_due[g] = c_due[g] || (delay_valid[j] && !delay_token[j].zero && delay_token[j].rd_phys[3] == 1'(g));
+      end
+    end
+  end
 
   assign a_shared = !entry_a_zero[head] && !entry_c_zero[head] && entry_a_phys[head][3] == entry_c_rd_phys[head][3];
-  assign a_held = a_shared && a_row == entry_last_row[head] && delay_valid != '0;
+  assign a_held = a_shared && !a_started && c_due[entry_a_phys[head][3]];
 
   assign a_start_now = entry_start_ok[head] && !ld_busy[entry_c_wr_phys[head][3]];
   assign a_ready = entry_valid[head] && entry_b_loaded[head] && (a_started || a_start_now) && a_space_free && a_row_free && !a_held;
