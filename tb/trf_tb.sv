@@ -1165,6 +1165,10 @@ module trf_tb;
 
     // A6, A7: back-to-back kernels whose accumulators have to move
     review_kernels();
+
+    // passes that read A and C from one group
+    single_move_case();
+    move_mix_case();
   endtask
 
   // FURTHER CASES
@@ -1678,6 +1682,10 @@ module trf_tb;
   // and sends that row on the port in q + 9.
   localparam int LOAD_WAIT = 9;
 
+  // The C read of an A row is issued this many cycles after the row, and at
+  // fewer lanes it takes 16/LANES reads on consecutive cycles.
+  localparam int C_READ_DELAY = ARRAY_LATENCY + 3;
+
   typedef struct {
     int unsigned seq;
     int first;                     // index of its first A row
@@ -1716,9 +1724,10 @@ module trf_tb;
 
   // Rate checks on the passes of one kernel. Each pass from the third on
   // starts one row time after the pass before, unless a younger LOAD holds it
-  // back. A moving pass sends its rows in bursts within 29 x 16/LANES + 21
-  // cycles, and the pass after it may lose up to 10 cycles on one row while
-  // it waits for the moving pass's last C read.
+  // back or, for a moving pass, C reads of the pass before are still due. A
+  // moving pass runs at half rate, its rows within 2 x 15 x 16/LANES cycles,
+  // and the pass after it may lose up to 10 cycles on one row while it waits
+  // for the moving pass's last C reads.
   function automatic int check_kernel(string name, int kernel, pass_t passes[$], int first, int count);
     int moves[8];
     int total;
@@ -1746,7 +1755,7 @@ module trf_tb;
         report_error($sformatf("kernels %s: kernel %0d has %0d moving passes on C T%0d, expected one at most", name,
                                kernel, moves[c], c));
 
-    move_span = longint'(29 * step + 21);
+    move_span = longint'(2 * 15 * step);
     failed = 0;
     for (int p = first; p < first + count; p++) begin
       pass = passes[p];
@@ -1784,9 +1793,14 @@ module trf_tb;
         if (gap < longint'(step)) begin
           failures.push_back({label, $sformatf(" sends its first A row %0d cycles after the pass before,", gap),
                               $sformatf(" expected %0d", step)});
+        end else if (pass.moving && gap > longint'(step) && gap <= longint'(C_READ_DELAY + step)) begin
+          $display({label, $sformatf(" moves C and waits %0d cycles for the C reads of the pass before,",
+                                     gap - longint'(step)),
+                    $sformatf(" first A row in cycle %0d", a_cycle(pass, 0))});
         end else if (gap > longint'(step)) begin
           for (longint unsigned t = a_cycle(passes[p - 1], 15) + longint'(step); t < a_cycle(pass, 0); t++)
-            if (!load_holds(pass, t)) begin
+            if (!(pass.moving && t < a_cycle(passes[p - 1], 15) + longint'(C_READ_DELAY + step)) &&
+                !load_holds(pass, t)) begin
               failures.push_back({label, $sformatf(" sends its first A row in cycle %0d, %0d cycles after the",
                                                    a_cycle(pass, 0), gap),
                                   $sformatf(" pass before, with no younger LOAD to hold it in cycle %0d", t)});
@@ -1821,39 +1835,32 @@ module trf_tb;
     return total;
   endfunction
 
-  function automatic void check_kernels(string name);
-    pass_t passes[$];
+  // Passes from the watched A rows on the port. Moving and fallback passes
+  // read A and C through one port, and the C read of row 0 takes the port
+  // 11 cycles after that row, so such a pass has at least two late rows or
+  // one gap of more than 10 cycles. Any other pass has at most the one late
+  // row of up to 10 cycles that a moving pass before it may cause.
+  function automatic bit find_passes(string name, int count, output pass_t passes[$]);
     pass_t pass;
-    int moves_1;
-    int moves_2;
-    int rows;
-    longint unsigned first;
-    longint unsigned last;
     longint unsigned gap;
-    real rate;
     string kind;
 
-    // passes from the A rows on the port
+    passes.delete();
     for (int i = 0; i < kernel_a_seq.size(); i++)
       if (i == 0 || kernel_a_seq[i] != kernel_a_seq[i - 1]) begin
         pass.seq = kernel_a_seq[i];
         pass.first = i;
         passes.push_back(pass);
       end
-    if (passes.size() != KERNEL_1_PASSES + KERNEL_2_PASSES || kernel_a_seq.size() != 16 * passes.size()) begin
-      report_error($sformatf("kernels %s: %0d A rows in %0d passes, expected %0d passes of 16 rows", name,
-                             kernel_a_seq.size(), passes.size(), KERNEL_1_PASSES + KERNEL_2_PASSES));
-      return;
+    if (passes.size() != count || kernel_a_seq.size() != 16 * passes.size()) begin
+      report_error($sformatf("%s: %0d A rows in %0d passes, expected %0d passes of 16 rows", name,
+                             kernel_a_seq.size(), passes.size(), count));
+      return 1'b0;
     end
 
-    // Moving and fallback passes read A and C through one port. The first C
-    // read blocks the A rows 11 cycles after row 0, and the last row waits
-    // for the pass's own earlier C reads, so such a pass always has at least
-    // two late rows. Any other pass has at most the one late row that a
-    // moving pass before it may cause.
     foreach (passes[p]) begin
       pass = passes[p];
-      pass.c = kernel_c[pass.seq];
+      pass.c = kernel_c.exists(pass.seq) ? kernel_c[pass.seq] : -1;
       pass.late = 0;
       pass.longest = 0;
       for (int k = 1; k < 16; k++) begin
@@ -1863,15 +1870,29 @@ module trf_tb;
         if (gap > pass.longest)
           pass.longest = gap;
       end
-      pass.moving = pass.late >= 2;
+      pass.moving = pass.late >= 2 || pass.longest > 10;
       passes[p] = pass;
       if (pass.moving)
         kind = ", moving";
       else
         kind = "";
-      $display("kernels %s: op %0d, C T%0d, A rows in cycles %0d to %0d, %0d late%s", name, pass.seq, pass.c,
-               a_cycle(pass, 0), a_cycle(pass, 15), pass.late, kind);
+      $display("%s: op %0d, C T%0d, A rows in cycles %0d to %0d, %0d late, longest gap %0d%s", name, pass.seq,
+               pass.c, a_cycle(pass, 0), a_cycle(pass, 15), pass.late, pass.longest, kind);
     end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_kernels(string name);
+    pass_t passes[$];
+    int moves_1;
+    int moves_2;
+    int rows;
+    longint unsigned first;
+    longint unsigned last;
+    real rate;
+
+    if (!find_passes({"kernels ", name}, KERNEL_1_PASSES + KERNEL_2_PASSES, passes))
+      return;
 
     moves_1 = check_kernel(name, 1, passes, 0, KERNEL_1_PASSES);
     moves_2 = check_kernel(name, 2, passes, KERNEL_1_PASSES, KERNEL_2_PASSES);
@@ -1979,6 +2000,145 @@ module trf_tb;
                              "before the first row of an older STORE of T0 was accepted"));
     wait_idle();
     kernel_watch = 1'b0;
+    check_tiles();
+  endtask
+
+  // MOVES
+
+  typedef enum {
+    PASS_FULL,                     // one row every 16/LANES cycles, from the last row of the pass before
+    PASS_AFTER_MOVE,               // at most one row up to 10 cycles late, its first row counted
+    PASS_MOVES,                    // half rate, waits only for the C reads of the pass before
+    PASS_SHARED                    // A and C in one group, its start not bounded
+  } pass_rate_t;
+
+  function automatic void watch_passes();
+    kernel_a_seq.delete();
+    kernel_a_cycle.delete();
+    kernel_c.delete();
+    kernel_load_accept.delete();
+    kernel_load_last.delete();
+    kernel_request_seq.delete();
+    kernel_watch = 1'b1;
+  endfunction
+
+  // Every pass is held to the half-rate bound, which a pass that reads A and
+  // C from one group must meet and every other pass meets by far.
+  function automatic void check_moves(string name, string figure, pass_rate_t rates[$]);
+    pass_t passes[$];
+    pass_t pass;
+    longint unsigned span;
+    longint unsigned longest;
+    longint unsigned start;
+    longint unsigned gap;
+    int late;
+    string label;
+    string spans;
+
+    if (!find_passes(name, rates.size(), passes))
+      return;
+
+    spans = "";
+    longest = 0;
+    foreach (passes[p]) begin
+      pass = passes[p];
+      label = $sformatf("%s: pass %0d (op %0d)", name, p + 1, pass.seq);
+      span = a_cycle(pass, 15) - a_cycle(pass, 0);
+      spans = {spans, $sformatf(" %0d", span)};
+      if (span > longest)
+        longest = span;
+      if (p > 0)
+        start = a_cycle(pass, 0) - a_cycle(passes[p - 1], 15);
+      else
+        start = longint'(step);
+      if (span > longint'(2 * 15 * step))
+        report_error($sformatf("%s sends its A rows over %0d cycles, more than %0d", label, span, 2 * 15 * step));
+
+      case (rates[p])
+        PASS_FULL: begin
+          if (start != longint'(step))
+            report_error($sformatf("%s sends its first A row %0d cycles after the pass before, expected %0d", label,
+                                   start, step));
+          for (int k = 1; k < 16; k++) begin
+            gap = a_cycle(pass, k) - a_cycle(pass, k - 1);
+            if (gap != longint'(step)) begin
+              report_error($sformatf("%s sends A row %0d in cycle %0d, %0d cycles after the one before, expected %0d",
+                                     label, k, a_cycle(pass, k), gap, step));
+              break;
+            end
+          end
+        end
+        PASS_AFTER_MOVE: begin
+          late = pass.late + int'(start > longint'(step));
+          if (start < longint'(step) || late > 1 || pass.longest > 10 || start > 10)
+            report_error($sformatf("%s follows a moving pass, starts %0d cycles after it and has %0d late A rows %s",
+                                   label, start, late,
+                                   $sformatf("(longest gap %0d), expected one at most, of at most 10 cycles",
+                                             pass.longest > start ? pass.longest : start)));
+        end
+        PASS_MOVES: begin
+          if (!pass.moving)
+            report_error($sformatf("%s reads A and C from one group but has %0d late A rows, the longest gap %0d",
+                                   label, pass.late, pass.longest));
+          if (start < longint'(step) || start > longint'(C_READ_DELAY + step))
+            report_error($sformatf("%s sends its first A row %0d cycles after the pass before, expected %0d to %0d",
+                                   label, start, step, C_READ_DELAY + step));
+        end
+        default: ;
+      endcase
+    end
+    $display("%s: A rows of passes 1 to %0d over%s cycles", name, passes.size(), spans);
+    $display("FIGURE %s_longest_span %0d", figure, longest);
+  endfunction
+
+  // From reset, the three sources land in group 0, so the first MMA finds C
+  // beside A and moves it. The other three run on the moved C.
+  task automatic single_move_case();
+    set_latency(4, 4);
+    set_ready(cache.request_ready, READY_ALWAYS);
+    set_ready(cache.store_ready, READY_ALWAYS);
+    reset_dut();
+    for (int t = 1; t < 4; t++)
+      send(op_load(t, 64'h0000_0000_0034_0000 + 64'(t) * 64'h400, 32'd64));
+    wait_idle();
+
+    watch_passes();
+    repeat (4)
+      send(op_mma(3, 1, 2));
+    wait_idle();
+    kernel_watch = 1'b0;
+    check_moves("single move", "single_move", '{PASS_MOVES, PASS_AFTER_MOVE, PASS_FULL, PASS_FULL});
+    check_tiles();
+  endtask
+
+  // T0 and T1 lie in group 0 and T5 in group 1. The second and fourth pass
+  // find T4 beside A and move it, and the last two read A and C from one
+  // group as well. The fifth needs a B phase of T6 and the sixth waits for
+  // the fifth to write T6, so neither start is bounded.
+  task automatic move_mix_case();
+    set_latency(2, 2);
+    reset_dut();
+    send_shapes(16, 64);
+    send(op_load(0, 64'h0000_0000_0035_0000, 32'd64));
+    send(op_load(1, 64'h0000_0000_0035_0400, 32'd64));
+    wait_idle();
+    send(op_mma(5, 0, 1));
+    wait_idle();
+    send(op_load(5, 64'h0000_0000_0035_0800, 32'd64));
+    send(op_mma(6, 5, 1));
+    wait_idle();
+
+    watch_passes();
+    send(op_mma(4, 0, 1));
+    send(op_mma(4, 5, 1));
+    send(op_mma(4, 5, 1));
+    send(op_mma(4, 0, 1));
+    send(op_mma(6, 6, 6));
+    send(op_mma(6, 4, 6));
+    wait_idle();
+    kernel_watch = 1'b0;
+    check_moves("move mix", "move_mix",
+                '{PASS_FULL, PASS_MOVES, PASS_AFTER_MOVE, PASS_MOVES, PASS_SHARED, PASS_SHARED});
     check_tiles();
   endtask
 
