@@ -290,8 +290,9 @@ Four things about the Liberty views need care:
 - The SRAM's placeholder model has one typical corner with flat tables, so
   every arc through an SRAM is an estimate in both views. The constraints
   take its arcs to each corner by the ratio of the kit's flop tables (1.60
-  late at SS on delay and setup, 0.67 early at FF, with the hold check kept
-  at 50 ps, derived in the specification, section SRAM read stage), and each
+  late at SS on delay and setup, 1.58 on the hold check at SS, 0.67 early
+  at FF, with the hold check kept at 50 ps at FF, derived in the
+  specification, section SRAM read stage), and each
   view is written with its own corner's figures.
 - The hand-off SDC carries those SRAM derates as a table picked by the Tcl
   variable ``timing_corner`` (``slow``, ``fast`` or ``typical``), which a top

@@ -386,9 +386,9 @@ Clocking and clock gating
 -------------------------
 
 The block has one clock, ``clk``, with its pin at the centre of the north
-edge. The SRAMs need 50 ps of hold on every input at every corner
-(*estimate*). The SRAM clock pins are clocked ahead of the registers that
-drive them, the write clock by about 50 ps and the read clock by about 130 ps
+edge. The SRAMs need 50 ps of hold on every input at TT and FF and 79 ps at
+SS (*estimate*, see SRAM read stage). The SRAM clock pins are clocked ahead
+of the registers that drive them, the write clock by about 50 ps and the read clock by about 130 ps
 at SS. That gives the inputs their hold margin and gives the SRAM read stage
 130 ps more (see SRAM read stage). Hold buffers are added only where the early
 clock is not enough. The read clock's lead is bounded by hold on the SRAM's
@@ -863,12 +863,21 @@ FF     33.8 ps        32.2 ps        0.72 / 0.71
 We take the larger ratio at SS and the smaller at FF and put the 5% derate of
 every cell on top. The constraints (section SRAM derates) therefore derate
 the SRAM's delay arcs by 1.52 x 1.05 = 1.60 late at SS and by
-0.71 x 0.95 = 0.67 early at FF, and its setup check (50 ps) by 1.60 at SS. The
-flop's own setup and hold tables scale by 0.13 to 2.2 between corners and
-give no ratio of their own, so the hold check keeps its typical 50 ps at
-every corner, which is the longer choice at FF. The other sides keep the 10%
-of a typical-only model (1.10 late at FF, 0.90 early at SS). A session that
-holds both corners, as the flow's do, takes 1.60 late and 0.67 early. The
+0.71 x 0.95 = 0.67 early at FF, and its setup check (50 ps) by 1.60 at SS.
+
+The hold check takes its ratio from the flop's hold table, the fall
+constraint of ``hold_rising`` on D. Its first row (data slew 5 ps, clock slew
+5 to 320 ps) stays positive at every corner and reads 11.1 to 49.9 ps at TT
+and 16.6 to 69.2 ps at SS, 1.23 to 1.50 times. Its rise constraint crosses
+zero and gives no ratio. We take the largest ratio of that row, at its first
+point as for the delay, and the 5% on top, so the SRAM's hold check (50 ps)
+is derated by 1.50 x 1.05 = 1.58 at SS, to 79 ps. At FF the same row reads
+0.63 to 0.90 times TT, so the hold check keeps its typical 50 ps there, which
+is the longer choice. The other sides keep the 10% of a typical-only model
+(1.10 late at FF, 0.90 early at SS). A session that holds both corners, as
+the flow's do, takes the slow figures late and the fast ones early: 1.60
+late, 0.67 early and a hold check of 50 ps. Hold at SS with the 79 ps check
+is therefore judged in sessions of one corner, as sign-off times it. The
 hand-off SDC carries the same table, picked by ``timing_corner``.
 
 =========================================== ===============

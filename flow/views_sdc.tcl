@@ -35,8 +35,8 @@ if {[string match "# generated-by:*" [lindex $lines 0]]} {
 # The written file holds the SRAM derates of the session alone. They are
 # replaced by the constraints' table, so that the reader's corner picks them.
 set sram_lines [lsearch -all -regexp $lines {^set_timing_derate .*fakeregfile_128x64}]
-if {[llength $sram_lines] != 3} {
-  error "$sdc_file holds [llength $sram_lines] SRAM derates, not 3"
+if {[llength $sram_lines] != 4} {
+  error "$sdc_file holds [llength $sram_lines] SRAM derates, not 4"
 }
 set lines [lsearch -all -inline -not -regexp $lines {^set_timing_derate .*fakeregfile_128x64}]
 lappend lines "" \
@@ -46,7 +46,7 @@ lappend lines "" \
   "  set ::timing_corner both" \
   "}" \
   "set sram_derate \[dict get {$::sram_derates} \$::timing_corner\]"
-foreach {side kind key} {-late -cell_delay late -early -cell_delay early -late -cell_check setup} {
+foreach {side kind key} {-late -cell_delay late -early -cell_delay early -late -cell_check setup -early -cell_check hold} {
   lappend lines "set_timing_derate $side $kind \[dict get \$sram_derate $key\] \[get_lib_cells */fakeregfile_128x64\]"
 }
 
