@@ -188,10 +188,13 @@ its reference model and its models of the cache and the array.
      - Both accumulators of that kernel moved back to back. The second moving
        pass ended on 10 A rows back to back, and the pass after it met their
        10 C reads and sent one row 11 cycles after the one before.
-     - A moving or fallback pass sends its last A row only once the C
-       pipeline is empty, so the next pass meets one row's C reads at most.
+     - A moving or fallback pass sends its first A row only once no C read
+       of an earlier pass is due on its A group's port. It then keeps half
+       rate, and the next pass meets only the C reads of its last burst.
      - ``test=review``, its kernel sections, which check the pass after each
-       moving pass and the span of each moving pass.
+       moving pass and hold each moving pass to half rate, and its sections
+       of a single move from reset and of moving and fallback passes back to
+       back, at 16, 8 and 4 lanes.
    * - D1
      - High
      - The plan gave about 72% routed density over the core less the SRAMs.

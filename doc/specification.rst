@@ -148,10 +148,10 @@ opposite groups:
   of same-C chaining (see Hazards) puts the read of each row after the earlier
   pass's write-back of it. The pass reads the old C and writes the new one,
   and the old tile is freed like any other once its last write-back and read
-  are done. Only this pass runs at about half rate.
+  are done. Only this pass runs at half rate (see Read and write ports).
 - Fallback. With no free tile in the other group, C stays where it is and the
   ``MMA`` is correct. Its A reads and C reads share one read port, so it runs
-  at about half rate, and the next ``MMA`` on that C tries the move again.
+  at half rate, and the next ``MMA`` on that C tries the move again.
 
 The usual kernel thus loads sources into group 0 while its passes write group
 1, and the load and the pass never share a write port.
@@ -247,21 +247,26 @@ every cycle it waits for a gap between them.
 A moving or fallback pass reads A and C through one port, and its reserved C
 reads take that port from its own later A rows, so its A rows come in bursts
 (at 16 lanes, 11 back to back and then none until their C reads are done).
-Its last A row waits until the C pipeline holds no reservation at all. The
-pass after it then meets only the S reserved reads of that row, 11 cycles
-after it, so at most one of its A rows comes late. That row comes 2, 3 and 7
-cycles after the row before at 16, 8 and 4 lanes.
+Its first A row waits until no C read reserved by an earlier pass is still due
+on that port. That is at most ``ARRAY_LATENCY`` + 3 + S cycles after the last A
+row of the pass before, whose last C read is reserved there. From its first
+row on, the port serves this pass alone, because A rows come before B and
+store rows and the next pass starts only after this pass's last A row.
 
-The span of such a pass, from its first A row to its last, is bounded for a
-16-row pass. Up to the end of row 14 every cycle is one of row 0 to 14's 15 x S
-issue cycles, a C read of rows 0 to 13 (at most 14 x S), or a C read of the
-pass before (at most 10, since those were reserved before its first row). The
-last row then waits at most 11 cycles for the C pipeline to drain. The span is
-therefore at most 29 x S + 21 cycles (50, 79 and 137 at 16, 8 and 4 lanes).
-Row spacing of same-C chaining never adds to it for 16 rows, because row r of
-the pass before went out at least 16 x S cycles earlier. Write slots go to C write-backs,
-which are reserved, or to the load unit, which the write-port rule keeps apart
-from them.
+The span of such a pass, from its first A row to its last, is therefore at
+most 2 x 15 x S cycles for 16 rows (30, 60 and 120 at 16, 8 and 4 lanes),
+which is half rate. Every cycle from row 0 up to row 15 is the issue of one of
+rows 0 to 14 (15 cycles), one of the S - 1 cycles after such an issue in which
+its further C reads are reserved (at most 15 x (S - 1)), or a C read of rows 0
+to 14 (at most 15 x S). Row spacing of same-C chaining never adds to it when
+the pass before has 16 rows too, because row r of the pass before went out at
+least 16 x S cycles earlier. The pass after it meets the C reads of its last
+burst, so one of its A rows comes late. In the testbench's kernels that row
+comes 6, 9 and 7 cycles after the row before at 16, 8 and 4 lanes, and the
+interface allows up to 10.
+
+Write slots go to C write-backs, which are reserved, or to the load unit,
+which the write-port rule keeps apart from them.
 
 Pipelines
 ---------
