@@ -137,7 +137,8 @@ proc free_tree_nets {} {
       expr {[$iterm isInputSignal] ? [sta::db_to_sta_pin $iterm] : [continue]}
     }] 0 3]
     if {$loads eq {}} continue
-    lappend nets [list $net $chain [mean [lmap pin $loads {clock_arrival $pin slow}]] [$net getTermBBox]]
+    lappend nets [list $net $chain [mean [lmap pin $loads {clock_arrival $pin slow}]] [$net getTermBBox] \
+      [$output getBBox]]
   }
   return $nets
 }
@@ -234,8 +235,11 @@ proc align_port_registers {call} {
 # in sram_clock_leads, with the buffer counted as one leaf stage at first and
 # as measured after. The read clock leads by more than the write clock
 # because the C read runs on from the SRAM output through the lanes' first
-# stage in the same cycle. Nets within sram_tap_reach of the pin come first,
-# and nets within four times that where none comes within 10 ps. Up to four
+# stage in the same cycle. Nets whose driver lies within sram_tap_reach of
+# the pin come first, and those within four times that where none comes
+# within 10 ps. A net's driver counts and not its extent: a tap on a leaf net
+# that spans the die put 100 ps of global-routed wire ahead of one SRAM's
+# read clock, which then missed hold by 50 ps at FF. Up to four
 # rounds pick again where the lead lies more than 5 ps under its aim or more
 # than a leaf stage over it. Taps on the clock path of those registers, as
 # in release 1.2.1, hung up to eight buffers and their wires on one net and
@@ -256,10 +260,10 @@ proc tap_net {iterm wanted} {
     set best NULL
     set best_gap 0.0
     foreach entry $::tree_nets {
-      lassign $entry net chain arrival net_box
+      lassign $entry net chain arrival net_box driver_box
       if {[dict exists $::taken [$net getName]] && [dict get $::taken [$net getName]] >= 2} continue
-      set dx [expr {max([$net_box xMin] - $x, $x - [$net_box xMax], 0)}]
-      set dy [expr {max([$net_box yMin] - $y, $y - [$net_box yMax], 0)}]
+      set dx [expr {max([$driver_box xMin] - $x, $x - [$driver_box xMax], 0)}]
+      set dy [expr {max([$driver_box yMin] - $y, $y - [$driver_box yMax], 0)}]
       if {$dx + $dy > $reach} continue
       set gap [expr {abs($arrival - $wanted)}]
       if {$best eq "NULL" || $gap < $best_gap} {

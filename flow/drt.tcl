@@ -6,8 +6,17 @@ set report_dir [stage_dir drt]
 file mkdir $report_dir
 
 # DETAILED ROUTE
+# Violations left at the first route's end get one more route, which keeps
+# every sound wire and routes the rest anew. On trf-dense the first left 37
+# at the SRAMs' M4 output pins, where hold buffers branch off, and the second
+# none.
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 set drc_count [detailed_route_num_drvs]
+if {$drc_count > 0} {
+  puts "$drc_count router violations left, routing again"
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+  set drc_count [detailed_route_num_drvs]
+}
 
 # The database is written before extraction, which drops the router's
 # patches.

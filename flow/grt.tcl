@@ -23,7 +23,14 @@ if {$antenna_count > 0} {
 }
 
 # TIMING REPAIR
+# Setup repair takes back its moves where they cost hold slack, and the
+# global routes leave hold misses that it can't take on (trf: 25 ps on the
+# scan inputs of the read-address copies, whose clock the routes make later).
+# The hold repair then costs setup where the load unit is crowded (trf-dense:
+# 8 ps), so setup is repaired again after it.
 global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 swap_to_slvt
 repair_timing -hold -hold_margin $hold_margin
