@@ -104,3 +104,4 @@ Records
 - ``034-release-3.0.rst``: the release runs of the three levels of release 3.0
 - ``035-rename-and-sram-derates.rst``: the accumulator move while passes are in flight, the held last row of a moving pass, the SRAM derates by corner and the read clock's lead
 - ``036-release-4.0-signoff.rst``: the clean sign-off and record of the three levels laid out afresh for release 4.0
+- ``037-half-rate-moves-and-sram-hold.rst``: moving passes back to half rate, the lone C read section, the SRAM hold check derated at SS, and the layout trials of the three levels

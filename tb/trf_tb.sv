@@ -1169,6 +1169,7 @@ module trf_tb;
     // passes that read A and C from one group
     single_move_case();
     move_mix_case();
+    lone_read_case();
   endtask
 
   // FURTHER CASES
@@ -2139,6 +2140,91 @@ module trf_tb;
     kernel_watch = 1'b0;
     check_moves("move mix", "move_mix",
                 '{PASS_FULL, PASS_MOVES, PASS_AFTER_MOVE, PASS_MOVES, PASS_SHARED, PASS_SHARED});
+    check_tiles();
+  endtask
+
+  // A pass of this many rows sends all but its last row before the C read of
+  // row 0 takes the port, and its last row once those C reads are done.
+  function automatic int lone_read_rows();
+    return (C_READ_DELAY + step - 1) / step + 1;
+  endfunction
+
+  // T1, T3 and T4 lie in group 0, so both passes read A and C from one group
+  // and move their C. The last row of the first pass goes alone, and its C
+  // reads are then the only ones due on group 0. The second pass must wait
+  // for exactly those reads, in whichever stage of the C line they sit.
+  task automatic lone_read_case();
+    int rows;
+    int r[8];
+    int c[8];
+    int unsigned seqs[$];
+    int firsts[$];
+    longint unsigned first[2];
+    longint unsigned last[2];
+    longint unsigned gap;
+    longint unsigned start;
+    string label;
+
+    rows = lone_read_rows();
+    set_latency(4, 4);
+    set_ready(cache.request_ready, READY_ALWAYS);
+    set_ready(cache.store_ready, READY_ALWAYS);
+    reset_dut();
+    r = '{16, rows, 16, rows, rows, 16, 16, 16};
+    c = '{64, 64, 64, 64, 64, 64, 64, 64};
+    send(op_cfg(r, c));
+    for (int t = 1; t < 5; t++)
+      send(op_load(t, 64'h0000_0000_0036_0000 + 64'(t) * 64'h400, 32'd64));
+    wait_idle();
+
+    watch_passes();
+    send(op_mma(3, 1, 2));
+    send(op_mma(4, 1, 2));
+    wait_idle();
+    kernel_watch = 1'b0;
+
+    // passes from the watched A rows
+    for (int i = 0; i < kernel_a_seq.size(); i++)
+      if (i == 0 || kernel_a_seq[i] != kernel_a_seq[i - 1]) begin
+        seqs.push_back(kernel_a_seq[i]);
+        firsts.push_back(i);
+      end
+    if (seqs.size() != 2 || kernel_a_seq.size() != 2 * rows) begin
+      report_error($sformatf("lone C read: %0d A rows in %0d passes, expected 2 passes of %0d rows",
+                             kernel_a_seq.size(), seqs.size(), rows));
+      check_tiles();
+      return;
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      label = $sformatf("lone C read: pass %0d (op %0d)", p + 1, seqs[p]);
+      first[p] = kernel_a_cycle[firsts[p]];
+      last[p] = kernel_a_cycle[firsts[p] + rows - 1];
+      if (last[p] - first[p] > longint'(2 * (rows - 1) * step))
+        report_error($sformatf("%s sends its A rows over %0d cycles, more than %0d", label, last[p] - first[p],
+                               2 * (rows - 1) * step));
+
+      // Its earlier rows fill the port up to the C read of row 0, so its last
+      // row waits for their C reads.
+      gap = last[p] - kernel_a_cycle[firsts[p] + rows - 2];
+      if (gap < longint'(C_READ_DELAY + step))
+        report_error($sformatf("%s sends its last A row %0d cycles after the one before, expected at least %0d",
+                               label, gap, C_READ_DELAY + step));
+    end
+
+    // The last C read of the first pass is due C_READ_DELAY + step - 1 cycles
+    // after its last row, and nothing else holds the second pass.
+    start = first[1] - last[0];
+    if (start < longint'(C_READ_DELAY + step))
+      report_error($sformatf("lone C read: pass 2 sends its first A row %0d cycles after pass 1, %s %0d", start,
+                             "while a C read of pass 1 is still due on group 0, expected", C_READ_DELAY + step));
+    else if (start > longint'(C_READ_DELAY + step))
+      report_error($sformatf("lone C read: pass 2 sends its first A row %0d cycles after pass 1, expected %0d", start,
+                             C_READ_DELAY + step));
+
+    $display("lone C read: passes of %0d rows, A rows in cycles %0d to %0d and %0d to %0d, pass 2 starts %0d %s",
+             rows, first[0], last[0], first[1], last[1], start, "cycles after the last row of pass 1");
+    $display("FIGURE lone_read_start_gap %0d", start);
     check_tiles();
   endtask
 
