@@ -4,14 +4,49 @@ open_stage stitch
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# Every switching port gets a buffer. scan_en is held by case analysis in
-# the functional constraints, which buffer_ports skips, so its buffer and
-# tree are made here.
+# Every switching port gets a buffer at its pin. scan_en is held by case
+# analysis in the functional constraints, which buffer_ports skips, so its
+# buffer and tree are made here. The nets between each pin and its buffer
+# are then held (settings, PORT NETS).
 buffer_ports
 set scan_enable [[$block findBTerm scan_en] getNet]
 insert_buffer -buffer_cell $port_buffer -net [$scan_enable getName] -buffer_name scan_en_port_buffer \
   -net_name scan_en_buffered
 connect_supplies
+
+set held_ports 0
+set unbuffered {}
+foreach net [port_signal_nets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set_dont_touch [$net getName]
+    incr held_ports
+  } else {
+    lappend unbuffered [$net getName]
+  }
+}
+puts "port nets held with their buffers: $held_ports; without a buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
+
+# SRAM CLOCK LEADS
+# The tree gives the SRAM clock pins their lead over the registers that
+# drive the SRAM (sram_clock_leads), and the SRAM read stage is closed with
+# it. With ideal clocks and no lead, repair spends itself on SRAM read paths
+# that the tree will mend and gives up on register paths that stay short.
+# The leads are constraints of this session only; the database keeps none.
+set lead_pins 0
+foreach inst [get_cells -filter "ref_name == $sram_master" *] {
+  foreach {clock_pin lead} $sram_clock_leads {
+    set pin [get_pins [get_full_name $inst]/$clock_pin]
+    if {[llength $pin] != 1} {
+      error "no clock pin $clock_pin on [get_full_name $inst]"
+    }
+    set_clock_latency [expr {-$lead}] $pin
+    incr lead_pins
+  }
+}
+if {$lead_pins != 16 * [llength $sram_clock_leads] / 2} {
+  error "$lead_pins SRAM clock pins take a lead, expected [expr {16 * [llength $sram_clock_leads] / 2}], two for each of the 16 SRAMs"
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -375,6 +375,34 @@ proc connect_supplies {} {
   global_connect
 }
 
+# PORT NETS
+# The nets of the signal ports other than clocks, as database nets. Each
+# port's buffer stands at its pin: the timing-driven global placement would
+# buffer these nets itself and place those buffers along the way to the
+# loads, up to 128 um from the pin, so they are held (dont_touch) during
+# global placement. The detailed placement stage then puts a buffer at each
+# pin and holds the net between them, so that no later repair moves the
+# buffer off the pin.
+proc port_signal_nets {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  if {![llength $clock_ports]} {
+    error "the constraints name no clock port"
+  }
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc save_stage {stage} {
   file mkdir [stage_dir $stage]
   write_db [stage_dir $stage]/$::design.odb
