@@ -579,6 +579,15 @@ order file written by the floorplan script places the few control pins on each
 edge. ``clk``, ``cache_rsp_valid`` and ``cache_st_ready`` sit at the centre of
 the north edge, because each drives enables along the whole edge.
 
+Every signal port but ``clk`` has its own buffer, placed at its pin by the
+detailed placement stage, and the net between the pin and the buffer is held
+(``dont_touch``) through the later repairs. The timing-driven global
+placement, whose buffering would otherwise take those nets, runs with them
+held. A neighbour's driver therefore sees one buffer's input. Since the
+north and south pins stand 0.25 and 0.20 um apart, the legalizer spreads
+the buffers along the edge, up to about 30 um from an input pin and 50 um
+from an output pin on release 4.1's layouts.
+
 Power grid
 ~~~~~~~~~~
 
