@@ -11,8 +11,8 @@ and the design in the specification.
 The block comes in two speed grades with one footprint (section Speed
 grades) and a derivative for a shorter slot (section Derivatives). Except
 where those sections give the other levels', the figures below are those of
-release 4.0's layout of the 1.4 GHz grade ``trf``, which is placed and
-routed from the release's RTL. They come from the sign-off of run 036
+release 4.1's layout of the 1.4 GHz grade ``trf``, which is placed and
+routed from the release's RTL. They come from the sign-off of run 038
 on that layout or from the make report named beside them. Figures that rest
 on the SRAM's placeholder model (timing through the SRAMs, power and drop)
 are estimates.
@@ -49,15 +49,15 @@ either in the same slot of its floorplan without change.
 ============== ========= ======================= ============================== ======================
 Grade          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf``        1.4 GHz   4.0                     ``views/``                     036
-``trf-1500``   1.5 GHz   4.0                     ``views/trf-1500/``            036
+``trf``        1.4 GHz   4.1                     ``views/``                     038
+``trf-1500``   1.5 GHz   4.1                     ``views/trf-1500/``            038
 ============== ========= ======================= ============================== ======================
 
 Both grades are the same RTL, the same outline (305.64 by 76.41 um), the
 same pins with the same shapes on the same edges in the same order, the
 same SRAM places, supply grid and spare cells, and 16 scan chains. Each is
-placed and routed on its own, so the chains differ by one flop (17,147
-flops on trf, 17,146 on trf-1500, from each stitch report). The macro name
+placed and routed on its own, so the chains differ by one flop (17,148
+flops on trf, 17,147 on trf-1500, from each stitch report). The macro name
 in both LEFs is ``trf``. ``make GRADE=trf-1500 grades-check`` compares the
 1.5 GHz grade's LEF and pin order with ``views/trf.lef`` and
 ``views/pin_order.txt``: footprint, every pin's direction, use and shapes,
@@ -74,37 +74,40 @@ bins its cores loads the views of the grade it closes at. The SDC of
 budgets are the same in picoseconds, so a neighbour closed against trf's
 budgets needs no change.
 
-The figures of the 1.5 GHz grade that differ from trf's, from run 036. The
+The figures of the 1.5 GHz grade that differ from trf's, from run 038. The
 clock figures come from ``make clock-report`` and ``make GRADE=trf-1500
 clock-report`` (``build/trf-1500/views/clock_SS.rpt`` and ``clock_FF.rpt``),
 measured as for trf in the section Clock, without derates, in ps, the SLVT
 counts from ``make vt-report`` and the leakage from ``make
-power-units-report``. Power, drop and every path through an SRAM are
-estimates.
+power-units-report`` on run 038's power table. Power, drop and every path
+through an SRAM are estimates.
 
 ======================================= ================ ================
 Figure                                  trf              trf-1500
 ======================================= ================ ================
 Clock period, functional                714 ps           666 ps
-Register insertion delay at SS, late    285.9 to 369.9   308.1 to 367.8
-Mean register insertion at SS, late     310.6            329.6
-Register insertion delay at FF, late    163.5 to 236.9   182.3 to 226.9
-Port registers from the mean, SS late   19.0 ps          25.5 ps
-Setup slack SS, hold slack FF           +16.1, +9.2 ps   +9.3, +8.4 ps
-Power on the workload                   184.2 mW         198.2 mW
+Register insertion delay at SS, late    278.8 to 359.0   283.0 to 337.1
+Mean register insertion at SS, late     302.1            305.2
+Register insertion delay at FF, late    163.6 to 222.0   165.3 to 207.4
+Mean register insertion at FF, late     182.4            184.5
+Port registers from the mean, SS late   26.6 ps          17.9 ps
+Setup slack SS, hold slack FF           +11.6, +11.6 ps  +10.4, +10.3 ps
+Power on the workload                   184.6 mW         196.2 mW
 Logic leakage, typical                  28.7 uW          32.4 uW
-Static drop, VDD and VSS                2.52%, 2.05%     2.70%, 2.25%
+Static drop, VDD and VSS                2.53%, 1.98%     2.73%, 2.12%
 SLVT cells                              0                25 (0.03%)
 ======================================= ================ ================
 
-The two grades' mean register insertion delays at SS differ by 19.0 ps, so
-a core that takes either grade in one slot must set the clock latency of
-the grade it places (section Clock). The faster grade's 25 SLVT cells are
-the 19 clock gates of the port banks whose enables come from input ports,
-which take their setup time out of the port budgets, and six registers of
-the adders' first stage in five lanes. Its logic leaks 3.7 uW more than
-trf's, 0.7 uW of it in the SLVT cells (``make GRADE=trf-1500
-power-units-report`` on the power table of run 036). Its drop stays within
+A core whose tree drives either grade can keep one clock latency for the
+slot: the two grades' mean register insertion delays lie 3.1 ps apart at SS
+and 2.1 ps at FF (section Clock). The faster grade's 25 SLVT cells are the
+19 clock gates of the port banks whose enables come from input ports, which
+take their setup time out of the port budgets, five buffers on input paths
+(the input buffers of ``cache_rsp_valid`` and ``op_data[1]`` and hold
+buffers behind ``op_data[39]``, ``op_data[57]`` and ``scan_in[3]``) and one
+register of the adder's first stage in lane 0. Its logic leaks 3.7 uW
+more than trf's, 0.7 uW of it in the SLVT cells (``make GRADE=trf-1500
+power-units-report`` on the power table of run 038). Its drop stays within
 the block's 3% share at its own power, with the same bumps.
 
 Derivatives
@@ -119,7 +122,7 @@ block 68.58 um of depth takes ``trf-dense``; one that leaves 76.41 um takes
 ============== ========= ======================= ============================== ======================
 Level          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf-dense``  1.4 GHz   4.0                     ``views/trf-dense/``           036
+``trf-dense``  1.4 GHz   4.1                     ``views/trf-dense/``           038
 ============== ========= ======================= ============================== ======================
 
 Its views are built by ``make GRADE=trf-dense views`` into
@@ -150,35 +153,33 @@ edge), and sign-off's frozen check holds its pin order to trf's final DEF.
 The supply grid keeps trf's straps and pitches. The bumps keep their 50 um
 pitch, with each rail's two bump rows at y 9.29 and 59.29 um, and
 ``signoff/trf-dense.toml`` lists the feed points. The figures that differ
-from trf's come from run 036, and the clock, SLVT and leakage figures from
-``make GRADE=trf-dense`` with ``clock-report``, ``vt-report`` and
-``power-units-report``, in the units of the section Clock. Power, drop and
-every path through an SRAM are estimates.
+from trf's come from run 038, and the clock and leakage figures from
+``make GRADE=trf-dense`` with ``clock-report`` and ``power-units-report``,
+in the units of the section Clock. Power, drop and every path through an
+SRAM are estimates.
 
 ======================================= ================ ================
 Figure                                  trf              trf-dense
 ======================================= ================ ================
 Die                                     305.64 x 76.41   305.64 x 68.58
-Register insertion delay at SS, late    285.9 to 369.9   277.1 to 346.0
-Mean register insertion at SS, late     310.6            302.3
-Register insertion delay at FF, late    163.5 to 236.9   169.8 to 206.9
-Mean register insertion at FF, late     186.1            181.5
-SRAM clock pins at SS, late, mean       230.0            218.0
-Setup slack SS, hold slack FF           +16.1, +9.2 ps   +10.8, +9.9 ps
-Power on the workload                   184.2 mW         186.4 mW
-Logic leakage, typical                  28.7 uW          31.1 uW
-of which SLVT                           0                0.14 uW
-Static drop, VDD and VSS                2.52%, 2.05%     2.86%, 2.20%
-SLVT cells                              0                6 (0.01%)
+Register insertion delay at SS, late    278.8 to 359.0   289.1 to 356.6
+Mean register insertion at SS, late     302.1            315.2
+Register insertion delay at FF, late    163.6 to 222.0   166.3 to 235.2
+Mean register insertion at FF, late     182.4            193.1
+SRAM clock pins at SS, late, mean       220.0            233.7
+Setup slack SS, hold slack FF           +11.6, +11.6 ps  +9.7, +9.9 ps
+Power on the workload                   184.6 mW         186.2 mW
+Logic leakage, typical                  28.7 uW          29.9 uW
+Static drop, VDD and VSS                2.53%, 1.98%     2.86%, 2.03%
 ======================================= ================ ================
 
-The mean register insertion delays differ by 8.3 ps at SS and 4.6 ps at
+The mean register insertion delays differ by 13.1 ps at SS and 10.7 ps at
 FF, so a core that hosts both outlines must set the clock latency of each
-(section Clock). The derivative's six SLVT cells sit in the adders of lanes
-7 and 8, four of them ``r2_sum`` registers, and leak 0.14 uW. The drop on
-VDD is 0.3 points higher than trf's, since about the same power comes from
-the same bumps over a shorter die. It stays under the block's 3% share but
-lies 0.01 points over the project's aim of 2.85%.
+(section Clock). Like trf, the derivative has no SLVT cells (``make
+GRADE=trf-dense vt-report``). The drop on VDD is 0.3 points higher than
+trf's, since about the same power comes from the same bumps over a
+shorter die. It stays under the block's 3% share but lies 0.01 points over
+the project's aim of 2.85%.
 
 Clock
 -----
@@ -195,44 +196,49 @@ than the neighbours' port registers by the block's mean insertion delay, so
 that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
-``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (32.9 ps of slew at SS,
-15.6 ps at FF), without derates, in ps.
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (33.0 ps of slew at SS,
+15.7 ps at FF), without derates, in ps.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,301 registers      early    269.5    291.6    353.4    83.9
-SS      17,301 registers      late     285.9    310.6    369.9    83.9
-SS      32 SRAM clock pins    early    163.1    221.8    274.9    111.7
-SS      32 SRAM clock pins    late     167.3    230.0    286.2    118.9
-FF      17,301 registers      early    155.1    176.5    227.9    72.9
-FF      17,301 registers      late     163.5    186.1    236.9    73.4
-FF      32 SRAM clock pins    early    97.7     137.0    170.7    73.0
-FF      32 SRAM clock pins    late     100.3    141.9    176.9    76.6
+SS      17,302 registers      early    263.7    283.6    340.7    77.0
+SS      17,302 registers      late     278.8    302.1    359.0    80.2
+SS      32 SRAM clock pins    early    148.6    211.7    283.9    135.3
+SS      32 SRAM clock pins    late     152.0    220.0    297.4    145.4
+FF      17,302 registers      early    156.1    172.9    212.9    56.9
+FF      17,302 registers      late     163.6    182.4    222.0    58.3
+FF      32 SRAM clock pins    early    88.7     131.9    172.8    84.1
+FF      32 SRAM clock pins    late     90.6     136.9    181.2    90.6
 ======= ===================== ======== ======== ======== ======== ========
 
 Early and late differ by 3 to 7% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,895 port registers on their own. Their
-mean is 4.6 ps earlier than the mean of all registers at SS, and every port
-register lies within 19.0 ps of that mean (late, without derates).
-Sign-off allows 5% of the mode's period (35.7 ps in the functional mode and
-250 ps in shift), and the project aims at 30 ps. Sign-off's own figures for
-the port registers, 16.6 ps in the functional mode and 30.6 ps in shift,
-were measured on release 1.3.1's layout (run 025) and are not given here
-for release 4.0's.
+the block's 5% derates, and the 2,889 port registers on their own. Their
+mean lies 0.3 ps after the mean of all registers at SS, and every port
+register lies within 26.6 ps of the mean of all registers (late, without
+derates). Sign-off allows 5% of the mode's period (35.7 ps in the
+functional mode and 250 ps in shift), and the project aims at 30 ps.
+Sign-off's own figures for the port registers in run 038 are 29.8 ps in the
+functional mode and 56.8 ps in shift at SS, taken from its own mean of
+306.8 ps.
 
-The registers spread over 83.9 ps at SS, against 49.3 ps on the layout of
+The registers spread over 80.2 ps at SS, against 49.3 ps on the layout of
 releases 1.3 and 1.3.1 and the project's aim of 40 ps. ``make clock-trace``
 (``build/trf/views/clock_trace.rpt``) puts the latest registers behind the
 sequencer's two read address gates, each with 56 registers over about
-100 um, and behind the load unit's rotator and line gates. The middle 98%
-of the registers lie within 58.5 ps of each other.
+100 um, and behind the sequencer's write-back valid gate and the store's
+port metadata gate, each with about 130 registers over 135 um. The middle
+98% of the registers lie within 44.0 ps of each other.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
 inputs, which is why their insertion delay is shorter. The flow aims the
 read clocks (``rclk``) 130 ps and the write clocks (``wclk``) 50 ps ahead of
-those registers' mean arrival at SS, so the 32 pins spread widely. The read
+those registers' mean arrival at SS, so the 32 pins spread widely. Each pin
+takes its clock from a tree net whose driver lies within 30 um of it, or
+within 120 um where no nearer net comes within 10 ps of the aim. The
+driver's distance counts and not the net's extent, because a tap on a leaf
+net that spans the die puts the whole wire ahead of the pin. The read
 clock's lead gives the SRAM read stage the time that the derated SRAM
 takes (specification, section SRAM read stage). The SRAM clock pins need
 nothing from the parent's tree.
@@ -285,14 +291,25 @@ The budgets assume this of each neighbour:
   the 300 ps like any other input, since each decides its port register's
   hold in the same cycle.
 
+Every signal port but ``clk`` has a buffer of its own placed near its pin,
+and the net between pin and buffer is held through every later repair. A
+neighbour's driver therefore sees one buffer input, and each output is
+driven by one buffer. The pins stand too close for every buffer to sit
+beside its own pin, so on release 4.1's layouts an input's buffer lies up
+to about 30 um from its pin and an output's up to 50 um. The 19 op bits that no
+format names are the exception, since they have no load and so no buffer.
+Before release 4.1 the placement's own buffering could put the first cell
+up to 128 um from a pin.
+
 Four things about the Liberty views need care:
 
 - The SRAM's placeholder model has one typical corner with flat tables, so
   every arc through an SRAM is an estimate in both views. The constraints
   take its arcs to each corner by the ratio of the kit's flop tables (1.60
-  late at SS on delay and setup, 1.58 on the hold check at SS, 0.67 early
-  at FF, with the hold check kept at 50 ps at FF, derived in the
-  specification, section SRAM read stage), and each
+  late at SS on delay and setup, 1.58 on the hold check at SS, which makes
+  it 79 ps against the model's 50 ps, and 0.67 early at FF, with the hold
+  check kept at 50 ps at FF, derived in the specification, section SRAM
+  read stage), and each
   view is written with its own corner's figures.
 - The hand-off SDC carries those SRAM derates as a table picked by the Tcl
   variable ``timing_corner`` (``slow``, ``fast`` or ``typical``), which a top
@@ -359,13 +376,13 @@ neighbour's chain is the chip's to add.
 ====== ============ ==================
 Chains Flops each   ``scan_out[i]``
 ====== ============ ==================
-0-10   1,072        ``scan_in[i]`` as shifted in
-11-15  1,071        ``scan_in[i]`` inverted
+0-11   1,072        ``scan_in[i]`` as shifted in
+12-15  1,071        ``scan_in[i]`` inverted
 ====== ============ ==================
 
 The lengths come from the stitch report (``build/trf/stitch/chains.rpt``)
 and the polarities from the scan check's chain list
-(``build/trf/checks/scan/chains.txt``), 17,147 flops in all. The
+(``build/trf/checks/scan/chains.txt``), 17,148 flops in all. The
 154 spare flops are on no chain.
 
 ``scan_en`` high selects shift and also enables every clock gate. It is held
@@ -374,7 +391,7 @@ maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
 that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
 functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +1,210.4 ps at SS (run 036). ``scan_en`` must therefore
+slack in shift is +1,119.2 ps at SS (run 038). ``scan_en`` must therefore
 change only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
 
@@ -389,8 +406,8 @@ west half of the north band (sequencer) and along the south edge (lane
 controls), and none lies within 5 um of an SRAM pin edge. Every control
 register has at least one spare flop and four spare gates within 20 um
 (``make spare-report``, section Spare cells of the specification). On
-release 4.0's layout the report finds at least 2 spare flops and 18 spare
-gates within 20 um of each of the 2,137 control registers, the fewest at the
+release 4.1's layout the report finds at least 2 spare flops and 18 spare
+gates within 20 um of each of the 2,138 control registers, the fewest at the
 sequencer's read address registers.
 
 ============= ======================= ===== =======================================================
@@ -415,7 +432,7 @@ with NN the cluster's number (``spare_c07_nand2_1``). The report
 ``build/trf/spares/spare_report.rpt`` lists every cluster's place, and the
 insertion record (``build/trf/spares/spares.csv``) every cell's. The cells
 are placed fixed, and the flow never sizes, moves, buffers or removes them.
-Release 4.0's layouts use none of them.
+Release 4.1's layouts use none of them.
 
 A metal-only change uses them as follows:
 
@@ -435,9 +452,9 @@ Metal-only change of release 1.3.1
 ----------------------------------
 
 Release 1.3.1 made op ``ZEROALL`` in spare cells and metal on release 1.3's
-layout. Release 4.0 lays ``trf`` out afresh from the RTL, which has the op,
-so no level carries that change. Its scripts stay in the tree outside the
-build and CI, and they run at commit cf87498.
+layout. Since release 4.0 ``trf`` is laid out afresh from the RTL, which has
+the op, so no level carries that change. Its scripts stay in the tree
+outside the build and CI, and they run at commit cf87498.
 
 Power
 -----
@@ -470,14 +487,14 @@ the chip's own budget, because the drops add.
 ==================================== ==================== ==========
 Figure (*estimate*)                  Value                Source
 ==================================== ==================== ==========
-Power on the workload                184.2 mW             run 036
-of which the 16 SRAMs                147.2 mW             run 036
-Static drop, VDD                     2.52% (17.7 mV)      run 036
-Static drop, VSS                     2.05% (14.4 mV)      run 036
+Power on the workload                184.6 mW             run 038
+of which the 16 SRAMs                147.2 mW             run 038
+Static drop, VDD                     2.53% (17.7 mV)      run 038
+Static drop, VSS                     1.98% (13.9 mV)      run 038
 ==================================== ==================== ==========
 
 The stores run drew 158.2 mW on release 1.3's layout (record 022). It was
-not measured again on release 4.0's.
+not measured again on release 4.1's.
 
 All these figures rest on the SRAM's placeholder model. The analysis gives
 each SRAM the power of its placeholder Liberty, 7.7 mW, plus the 1.5 mW of
@@ -496,7 +513,7 @@ The die is 305.64 by 76.41 um. The rows span its full width but leave one
 row of sites (0.27 um) empty at the north and south edges, so the core runs
 from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The
 routed cells (standard cells without taps and fill, and the SRAMs) fill
-70.7% of it (cell areas from ``make vt-report`` and the SRAMs' LEF size),
+71.7% of it (cell areas from ``make vt-report`` and the SRAMs' LEF size),
 the 1,309 spare cells with 0.68% (``make spare-report``). The core's edge rails, VSS on the south core edge and VDD on
 the north one, and the via stacks on them lie at least 243 nm inside the
 outline.
@@ -504,7 +521,7 @@ outline.
 No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
 pins and labels end at or inside the die on all four edges. ``make
 outline-check`` reads every layer of the flattened GDS against the DEF's
-die and found none on release 4.0's layout. An abutting block needs no
+die and found none on release 4.1's layout. An abutting block needs no
 clearance from this block beyond what the LEF shows. The M8 and M9 straps and supply pins
 run from y 0.261 to 76.149 um and reach the east and west edges.
 
@@ -556,43 +573,44 @@ runs of 1.2.1, 1.3 and 1.3.1 fail on both rows (records 020, 023 and 026).
 Both stand in ``signoff/pending``, each with an own check in its place.
 Release 2.0's 1.5 GHz grade has the same two rows of its own (run 029), and
 release 3.0's derivative ``trf-dense`` too (runs 033 and 034). Run 036 read
-both causes again on each of release 4.0's three layouts, and ``make
-drc-sram-check`` passed on each level's markers.
+both causes again on each of release 4.0's three layouts, and run 038 on
+release 4.1's, where ``make drc-sram-check`` passed on each level's markers.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          260 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
-                                 036), each between a signal pin and a          kit's ``fakeregfile_128x64`` abstract is
+``trf:drc:rule/M4.S.2``          230 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
+                                 038), each between a signal pin and a          kit's ``fakeregfile_128x64`` abstract is
                                  stripe, 24 nm against 40 nm                    used. Only a corrected abstract clears them
-``trf:rtl``                      445 registers of the netlist (the layout's     Use ``make equiv``'s proof of the final
+``trf:rtl``                      446 registers of the netlist (the layout's     Use ``make equiv``'s proof of the final
                                  register copies and the four ``array_b_row``   netlist against the RTL (both jobs), or an
                                  port registers) and 9 of the RTL unpaired,     equivalence tool that pairs register copies
-                                 5,682 next states reported as differing
+                                 5,616 next states reported as differing
 ``trf-1500:drc:rule/M4.S.2``     260 markers inside the SRAM's abstract (run    As for trf
-                                 036), the same pin and stripe pairs
-``trf-1500:rtl``                 445 registers of the netlist and 9 of the RTL  Use ``make GRADE=trf-1500 equiv``'s proof, as
-                                 unpaired, as on trf, 5,553 next states         for trf
-                                 reported as differing
+                                 038), the same pin and stripe pairs
+``trf-1500:rtl``                 442 registers of the netlist and 5 of the RTL  Use ``make GRADE=trf-1500 equiv``'s proof, as
+                                 unpaired, 5,365 next states reported as        for trf
+                                 differing
 ``trf-dense:drc:rule/M4.S.2``    234 markers inside the SRAM's abstract (run    As for trf
-                                 036), the same pin and stripe pairs
-``trf-dense:rtl``                441 registers of the netlist and 5 of the RTL  Use ``make GRADE=trf-dense equiv``'s proof, as
-                                 unpaired, 5,679 next states reported as        for trf
+                                 038), the same pin and stripe pairs
+``trf-dense:rtl``                448 registers of the netlist (with the four    Use ``make GRADE=trf-dense equiv``'s proof, as
+                                 ``array_b_row`` registers) and 9 of the RTL    for trf
+                                 unpaired, 5,490 next states reported as
                                  differing
 ================================ ============================================== ==============================================
 
 Every level also misses the project's own clock spread aim, which no limit
-sets: its registers spread over 83.9 ps (trf), 59.7 ps (trf-1500) and
-68.9 ps (trf-dense) at SS against 40 ps (``make clock-report``, late, without
+sets: its registers spread over 80.2 ps (trf), 54.1 ps (trf-1500) and
+67.6 ps (trf-dense) at SS against 40 ps (``make clock-report``, late, without
 derates). Their port registers meet the 30 ps aim in the functional mode,
-at most 19.0, 25.5 and 26.6 ps from the mean in the same reports.
-Sign-off's figures for the port registers in shift are not given here for
-release 4.0's layouts. The spread lies inside the block and is covered by
-its own sign-off timing.
+at most 26.6, 17.9 and 22.6 ps from the mean in the same reports, and
+29.8, 19.0 and 19.9 ps in sign-off's own measure (run 038). In shift
+sign-off puts them at most 56.8, 32.9 and 44.3 ps from the mean, against
+250 ps allowed.
+The spread lies inside the block and is covered by its own sign-off timing.
 
-Apart from this, the kit's DRC deck reported 57,967 markers in 14 other
-rules on trf (run 036), on the 50 of 248 windows that it samples. On
-release 1.3.1's layout it reported 57,345 markers in 13 rules that stock
-blocks of the kit also break (run 025). The rules of release 4.0's markers
-were not compared with the stock blocks again. A chip's DRC will show such
-markers in every block of this kit.
+Apart from this, the kit's DRC deck reported 58,020 markers in 14 other
+rules on trf (run 038), on the 50 of 248 windows that it samples, and
+sign-off puts every one in a rule that stock blocks of the kit also break.
+On release 1.3.1's layout it reported 57,345 markers in 13 such rules (run
+025). A chip's DRC will show such markers in every block of this kit.

@@ -11,7 +11,9 @@ since: the clock gating of release 1.2, for the gating coverage of record
 one op (commit 7903de6), made in metal on release 1.3's layout. Release 4.0
 changes the rename unit and the sequencer so that an accumulator in its
 source's group moves also while passes on it are in flight (record 035),
-and lays out all three levels afresh. The die is
+and lays out all three levels afresh. Release 4.1
+changes the sequencer so that such moving passes run at half rate again
+(record 037), and lays out the three levels afresh once more. The die is
 fixed in the flow's settings. The core is inset by one row at the north and
 south edges (305.64 by 75.87 um, 23,189 um2): the scan netlist and SRAMs
 fill 62.6% of it when it is planned (release 1.1's netlist), and the routed
@@ -21,8 +23,8 @@ RTL, so it needed no RTL option to add a register, and its routed cells and
 SRAMs fill 71.0% of the core (run 029). Release 3.0 (trf-dense) changes no
 RTL either and puts the same design in a 305.64 by 68.58 um die.
 
-The RTL is at full size (``LANES`` = 16), with 51,751 synthesized cells in
-release 4.0 and 74,258 placed in trf, the spare cells among them. The testbench with
+The RTL is at full size (``LANES`` = 16), with 51,802 synthesized cells in
+release 4.1 and 76,528 placed in trf, the spare cells among them. The testbench with
 its reference model (12 runs) passes at 16, 8 and 4 lanes, and coverage and
 mutants (30 of 30 and 20 of 20 control mutants caught) include the SRAM
 accesses that the SRAM model counts.
@@ -30,6 +32,96 @@ accesses that the SRAM model counts.
 Each release is named by its commit on ``main``. The releases table, with
 the sign-off and release run of each, is in Palembang-TRF, section
 Releases.
+
+Release 4.1
+-----------
+
+Release 4.1 is the commit that adds run 038's rows of ``runs/signoff.csv``
+(sign-off run 038 on commit c946588; the README's releases table names it).
+It changes the RTL, the constraints and the flow that all three levels are
+built from, and lays out each level afresh from synthesis. The outline,
+pins and pin order of every level are those of release 4.0 (their LEFs and
+pin orders are byte-identical).
+
+- Moving passes (record 037). A pass that reads A and C from one group, a
+  move or a fallback, runs at half rate again: 16 rows within 2 x 15 x
+  16/``LANES`` cycles (30, 60 and 120 at 16, 8 and 4 lanes), also right
+  after another such pass. The sequencer no longer holds such a pass's last
+  A row until its C delay line is empty. It holds the pass's first A row
+  while a C read reserved by an earlier pass is still due on the read port
+  of its A group. Moving passes of 16 rows span 26, 52 and 115 cycles in the
+  bench (37, 63 and up to 126 on release 4.0), the pass after a move has one
+  late A row (6, 9 and 7 cycles), and kernel 2 of the review run's kernel
+  sections sends 0.855 C rows per cycle over passes 3 to 16 at 16 lanes
+  (0.83 on release 4.0). The accumulator move of release 4.0 stays.
+- Documents. The interface's Throughput paragraph and the specification's
+  Group choice and Read and write ports subsections give half rate again,
+  with the counting argument for the bound, and a moving pass's wait for
+  the C reads of the pass before it. Review row A7 is answered by the
+  bench's half-rate checks.
+- Bench. The review run holds every moving pass to the bound and adds a
+  single move from reset, a mix of moving and shared passes back to back,
+  and a lone C read, which holds the pass after it to exactly
+  ``ARRAY_LATENCY`` + 3 + S cycles (record 037).
+- SRAM hold check. The constraints derate the SRAM's hold check by 1.58 at
+  SS (79 ps against the typical 50 ps), from the fall constraint of the
+  kit's ``DFFHQNx1_ASAP7_75t_R`` hold table, and keep 50 ps at FF and TT
+  (specification, section SRAM read stage).
+- Flow. The SRAM clock taps are chosen by the driver's distance to the
+  pin, setup is repaired again after hold at global route, and detailed
+  routing runs a second time where violations are left (record 037). The
+  detailed placement stage times the SRAM read stage with the clock leads
+  that the tree gives it, and every signal port keeps its own buffer near
+  its pin (record 038).
+
+The figures below come from the clean sign-off of the three levels at
+commit c946588 (run 038). Figures marked (e) rest on the SRAM's
+typical-only model.
+
+=========================================== =============== =============== =================
+Figure (sign-off unless noted)              trf             trf-1500        trf-dense
+=========================================== =============== =============== =================
+Setup slack, functional, SS (e)             +11.6 ps        +10.4 ps        +9.7 ps
+Hold slack, FF (e)                          +11.6 ps        +10.3 ps        +9.9 ps
+Hold slack, SS, SRAM check at 79 ps (e)     +16.7 ps        +26.0 ps        +21.7 ps
+Setup slack, shift, SS (e)                  +1,119.2 ps     +995.3 ps       +1,061.0 ps
+Port registers from the mean, func / shift  29.8 / 56.8 ps  19.0 / 32.9 ps  19.9 / 44.3 ps
+Register clock spread, SS (clock report)    80.2 ps         54.1 ps         67.6 ps
+Power on the workload (e)                   184.6 mW        196.2 mW        186.2 mW
+Clock network power (e)                     8.29 mW         9.05 mW         8.60 mW
+Static drop, VDD / VSS (e)                  2.53% / 1.98%   2.73% / 2.12%   2.86% / 2.03%
+Synthesized cells                           51,802          54,137          51,802
+Placed cells                                76,528          77,620          78,682
+Cell area                                   12,137 um2      12,123 um2      12,296 um2
+Utilisation                                 72.2%           72.1%           81.2%
+SLVT cells (own)                            0               25              0
+Accumulate stage spread (own) (e)           67.6 ps         38.5 ps         48.0 ps
+Wire length                                 519,099 um      525,293 um      550,775 um
+=========================================== =============== =============== =================
+
+Open at release 4.1
+~~~~~~~~~~~~~~~~~~~
+
+- No level is signed off. drc M4.S.2 (230, 260 and 234 markers inside the
+  SRAM abstract) and sign-off's RTL check (446, 442 and 448 gated layout
+  copies unpaired) stand as ``tool:`` rows of each level, with ``make
+  drc-sram-check`` and ``make equiv`` standing in. Release 4.1's release
+  runs were not made.
+- The register clock spread is 80.2, 54.1 and 67.6 ps at SS against the
+  40 ps aimed at, and the shift port registers lie 56.8, 32.9 and 44.3 ps
+  from the mean against the project's 30 ps (sign-off's 250 ps is met).
+  The latest registers are the read address copies; the cause was not
+  traced further.
+- Hold at FF on trf-1500 and trf-dense is +10.3 and +9.9 ps, under the ECO
+  stage's own 11 ps margin (sign-off's bar is met). trf's +11.6 ps meets it.
+- The SRAM clock taps miss their aimed lead of 50 ps on some write clocks
+  (least lead at SS after the ECO stage 12.6, 31.0 and 11.5 ps in the
+  flow's own figures). Hold is met at every corner on every level.
+- trf-dense's VDD drop is 2.86%, 0.01 points over the 2.85% aim.
+- A ``LOAD`` into the group of a pass's C holds back the pass's start even
+  when the ``LOAD`` is younger. The interface states it; it is not repaired.
+- The kernel sections judge moves from the array port alone, and the
+  half-rate checks have the weaknesses that record 037 lists.
 
 Release 4.0
 -----------

@@ -43,6 +43,15 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 036 sign-off trf, clean clone     f43a2dd     +16.1    0        +9.2      0         260     11,910
 036 sign-off trf-1500, clean      f43a2dd     +9.3     0        +8.4      0         260     12,387
 036 sign-off trf-dense, clean     f43a2dd     +10.8    0        +9.9      0         234     12,132
+037 trf, kept flow, ECO           7dbe08f     +10.2    0        +11.3     0         0       n/a
+037 trf-1500, kept flow, ECO      7dbe08f     +8.2     0        +10.4     0         0       n/a
+037 trf-dense, kept flow, ECO     7dbe08f     +7.9     0        +10.4     0         0       n/a
+038 sign-off trf, first run       904a21a     +9.6     0        +11.0     0         254     12,112
+038 sign-off trf-1500, first      904a21a     +10.9    0        +9.8      0         260     12,188
+038 sign-off trf-dense, first     904a21a     +12.4    0        +9.4      0         234     12,410
+038 sign-off trf, clean clone     c946588     +11.6    0        +11.6     0         230     12,137
+038 sign-off trf-1500, clean      c946588     +10.4    0        +10.3     0         260     12,123
+038 sign-off trf-dense, clean     c946588     +9.7     0        +9.9      0         234     12,296
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -64,6 +73,9 @@ ECO stage's own figures (one session with both corners), DRC the router's
 count. The 115 ps row stopped at global route with the overflow given, and
 its area was not read. Area there is the ECO stage's cell area. Rows 036
 give sign-off's figures, DRC as the M4.S.2 count.
+Rows 037 are the kept flow's own figures after the ECO stage, DRC the
+router's count. Rows 038 give sign-off's figures, DRC as the M4.S.2 count;
+the first run's layouts failed two own checks on trf and were replaced.
 
 Records
 -------
@@ -105,3 +117,4 @@ Records
 - ``035-rename-and-sram-derates.rst``: the accumulator move while passes are in flight, the held last row of a moving pass, the SRAM derates by corner and the read clock's lead
 - ``036-release-4.0-signoff.rst``: the clean sign-off and record of the three levels laid out afresh for release 4.0
 - ``037-half-rate-moves-and-sram-hold.rst``: moving passes back to half rate, the lone C read section, the SRAM hold check derated at SS, and the layout trials of the three levels
+- ``038-release-4.1-signoff.rst``: the two clean sign-offs of release 4.1, the own checks that failed in the first and their fixes in the flow (SRAM clock leads at placement, port buffers near the pins)
