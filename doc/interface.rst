@@ -234,16 +234,19 @@ A C that lies in A's group is moved to a free tile of the other group by its
 next ``MMA``, also while earlier passes on that C are still in flight. The
 moving pass reads A and the old C from one group, so it runs at half rate: its
 16 A rows go out within 2 x 15 x 16/``LANES`` cycles from the first to the
-last (30, 60 and 120 cycles at 16, 8 and 4 lanes). Its C reads take the port
-from its own later A rows, so the rows come in bursts. At 16 lanes it sends 11
+last (30, 60 and 120 cycles at 16, 8 and 4 lanes), and a moving pass of R rows,
+R below 16, within 2 x R x 16/``LANES`` cycles. Its C reads take the port from
+its own later A rows, so the rows come in bursts. At 16 lanes it sends 11
 rows back to back, none while their C reads take the port, and then the last
 5. At 4 lanes it sends rows 4 cycles apart, about three at a time, with gaps
 of 15 cycles. Its first A row waits until no C read of an earlier pass is
 still due on the read port of its A group, which can be up to
 ``ARRAY_LATENCY`` + 3 + 16/``LANES`` cycles after the last A row of the pass
-before. The pass after it may meet the moving pass's last C reads, so one of
-its A rows can come up to 10 cycles after the one before. Every later pass on
-that C runs at full rate.
+before. Its last A row waits while more than 10 - 2 x 16/``LANES`` of its own C
+reads are still due on that port. The pass after it may meet the moving
+pass's last C reads, so one of its A rows, or with few rows one of the next
+pass's, can come up to 10 cycles after the one before. Apart from that row,
+the later passes on that C run at full rate.
 
 When the other group has no free tile, C stays in A's group and the pass runs
 in place in the same way and within the same bound, also right after another

@@ -249,21 +249,39 @@ reads take that port from its own later A rows, so its A rows come in bursts
 (at 16 lanes, 11 back to back and then none until their C reads are done).
 Its first A row waits until no C read reserved by an earlier pass is still due
 on that port. That is at most ``ARRAY_LATENCY`` + 3 + S cycles after the last A
-row of the pass before, whose last C read is reserved there. From its first
-row on, the port serves this pass alone, because A rows come before B and
-store rows and the next pass starts only after this pass's last A row.
+row of the pass before, whose last C read is reserved there. Its last A row
+also waits while more than 10 - 2 x S of its own C reads are still due on the
+port (8, 6 and 2 at 16, 8 and 4 lanes). From its first row on, the port serves
+this pass alone, because A rows come before B and store rows and the next pass
+starts only after this pass's last A row.
 
 The span of such a pass, from its first A row to its last, is therefore at
 most 2 x 15 x S cycles for 16 rows (30, 60 and 120 at 16, 8 and 4 lanes),
 which is half rate. Every cycle from row 0 up to row 15 is the issue of one of
 rows 0 to 14 (15 cycles), one of the S - 1 cycles after such an issue in which
 its further C reads are reserved (at most 15 x (S - 1)), or a C read of rows 0
-to 14 (at most 15 x S). Row spacing of same-C chaining never adds to it when
-the pass before has 16 rows too, because row r of the pass before went out at
-least 16 x S cycles earlier. The pass after it meets the C reads of its last
-burst, so one of its A rows comes late. In the testbench's kernels that row
-comes 6, 9 and 7 cycles after the row before at 16, 8 and 4 lanes, and the
-interface allows up to 10.
+to 14 (at most 15 x S). The hold on the last row never adds to this at 16
+rows. At 16 and 8 lanes the last burst then has at most 10 - 2 x S C reads due
+when row 15 is ready, and at 4 lanes row 15 waits for the port until all of
+them are done in any case. Row spacing of same-C chaining never adds to it when the pass before
+has 16 rows too, because row r of the pass before went out at least 16 x S
+cycles earlier.
+
+A pass of R rows, R below 16, can also spend cycles in which its last row is
+held and the port is idle. While it is held no C read enters the C delay line,
+which has ``ARRAY_LATENCY`` + 3 stages and holds more than 10 - 2 x S reads, so
+at most 2 x S of those stages are empty and at most 2 x S idle cycles pass
+before the hold ends. Such a pass spans at most 2 x R x S cycles.
+
+The pass after it meets the C reads of the moving pass's last burst. When the
+last row issues, at most 10 - 2 x S C reads of that burst are still due, and
+in these bursts they stand directly ahead of the last row's own S reads. An A row of a later
+pass on that A group therefore waits at most once, for at most 10 - S cycles
+of C reads after it is ready, so it goes out at most 10 cycles after the row
+before. That row is in the pass right after the move, or in the one after
+that when the passes have few rows, since passes on one C start at least
+S + 6 cycles apart and the last C read is due ``ARRAY_LATENCY`` + 2 + S cycles
+after the last row.
 
 Write slots go to C write-backs, which are reserved, or to the load unit,
 which the write-port rule keeps apart from them.

@@ -263,10 +263,16 @@ module trf_sequencer #(
   // A pass that reads A and C from one group sends its first A row only once
   // no C read of an earlier pass is still due on that group's port. Its own C
   // reads then take the port in one block after its first rows, so it runs at
-  // half rate, and the pass after it meets its last C reads as one late row.
+  // half rate. Its last A row also waits while more than C_DUE_MAX C reads
+  // are due on the group, so the pass after it meets one short block of them.
+  localparam int C_DUE_MAX = 10 - 2 * STEPS;
+  localparam int C_DUE_BITS = $clog2(C_DELAY + 1);
+
   logic a_shared;
   logic a_held;
   logic [1:0] c_due;                       // a C read in the delay line reads this group
+  logic [1:0] c_due_many;                  // more than C_DUE_MAX C reads in the delay line read this group
+  logic [C_DUE_BITS-1:0] c_due_next [2];
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
@@ -278,7 +284,8 @@ module trf_sequencer #(
   end
 
   assign a_shared = !entry_a_zero[head] && !entry_c_zero[head] && entry_a_phys[head][3] == entry_c_rd_phys[head][3];
-  assign a_held = a_shared && !a_started && c_due[entry_a_phys[head][3]];
+  assign a_held = a_shared && (a_started ? a_row == entry_last_row[head] && c_due_many[entry_a_phys[head][3]] :
+                                           c_due[entry_a_phys[head][3]]);
 
   assign a_start_now = entry_start_ok[head] && !ld_busy[entry_c_wr_phys[head][3]];
   assign a_ready = entry_valid[head] && entry_b_loaded[head] && (a_started || a_start_now) && a_space_free && a_row_free && !a_held;
@@ -633,6 +640,26 @@ module trf_sequencer #(
     write_in[1].last = c_pin_token.last;
     for (int j = 2; j < 5; j++) begin
       write_in[j] = write_token[j - 1];
+    end
+  end
+
+  // C reads of the delay line's next contents, counted per group
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      c_due_next[g] = '0;
+      for (int j = 0; j < C_DELAY; j++) begin
+        c_due_next[g] = c_due_next[g] + C_DUE_BITS'(delay_load[j] && !delay_in[j].zero && delay_in[j].rd_phys[3] == 1'(g));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_due_many <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        c_due_many[g] <= c_due_next[g] > C_DUE_BITS'(C_DUE_MAX);
+      end
     end
   end
 
