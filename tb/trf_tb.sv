@@ -131,6 +131,7 @@ module trf_tb;
   int unsigned kernel_a_seq[$];
   longint unsigned kernel_a_cycle[$];
   int kernel_c[int unsigned];                        // C tile of each MMA, by op
+  int kernel_a[int unsigned];                        // A tile of each MMA, by op
   longint unsigned kernel_load_accept[int unsigned]; // cycle each LOAD was accepted, by op
   longint unsigned kernel_load_last[int unsigned];   // cycle of each LOAD's last response, by op
   int unsigned kernel_request_seq[$];                // op of each line request still without a response
@@ -212,8 +213,10 @@ module trf_tb;
         if (model.requests.size() != 0 && model.stores.size() != 0 && model.a_rows.size() != 0)
           zeroall_busy++;
       end
-      if (kernel_watch && op_data[3:0] == OP_MMA)
+      if (kernel_watch && op_data[3:0] == OP_MMA) begin
         kernel_c[op_seq] = int'(op_data[6:4]);
+        kernel_a[op_seq] = int'(op_data[10:8]);
+      end
       if (kernel_watch && op_data[3:0] == OP_LOAD)
         kernel_load_accept[op_seq] = cycle;
       model.execute(op_data, op_seq);
@@ -326,6 +329,9 @@ module trf_tb;
       check_ports();
       take_transfers();
     end
+
+    // SRAM reads are noted while A rows are watched
+    sram_watch = kernel_watch;
 
     // op driver
     if (drop_op) begin
@@ -1170,6 +1176,7 @@ module trf_tb;
     single_move_case();
     move_mix_case();
     lone_read_case();
+    move_rows_case();
   endtask
 
   // FURTHER CASES
@@ -1687,13 +1694,17 @@ module trf_tb;
   // fewer lanes it takes 16/LANES reads on consecutive cycles.
   localparam int C_READ_DELAY = ARRAY_LATENCY + 3;
 
+  // An A row is read at the SRAM pins this many cycles before it is on the port.
+  localparam int A_READ_LEAD = 3;
+
   typedef struct {
     int unsigned seq;
     int first;                     // index of its first A row
     int c;
     int late;                      // rows 1 to 15 more than 16/LANES cycles after the row before
     longint unsigned longest;      // longest gap among rows 1 to 15
-    bit moving;
+    bit bursts;                    // two late rows or a gap over 10 cycles
+    bit moving;                    // A and C read from one group
   } pass_t;
 
   function automatic logic [63:0] kernel_base(int kernel, int k);
@@ -1836,11 +1847,46 @@ module trf_tb;
     return total;
   endfunction
 
-  // Passes from the watched A rows on the port. Moving and fallback passes
-  // read A and C through one port, and the C read of row 0 takes the port
-  // 11 cycles after that row, so such a pass has at least two late rows or
-  // one gap of more than 10 cycles. Any other pass has at most the one late
-  // row of up to 10 cycles that a moving pass before it may cause.
+  // Tile that a macro reads in a cycle, or -1 when it reads no row `row` then
+  function automatic int tile_read(longint unsigned when, int macro, int row);
+    logic [6:0] address;
+    if (!sram_read_log.exists(when * 64 + longint'(macro)))
+      return -1;
+    address = sram_read_log[when * 64 + longint'(macro)];
+    return address[3:0] == 4'(row) ? int'(address[6:4]) : -1;
+  endfunction
+
+  // A pass reads A and C from one group when one macro reads its A rows and
+  // also takes their C reads, C_READ_DELAY to C_READ_DELAY + step - 1 cycles
+  // after each A read. The A reads must name one tile and the C reads another,
+  // unless the MMA names one tile as A and C. Otherwise the next pass's reads
+  // of the same A, which can fall exactly C_READ_DELAY cycles later, would
+  // pass for C reads.
+  function automatic bit reads_one_group(int first, int rows, bit same_tile);
+    int a_tile;
+    int c_tile;
+    bit found;
+    longint unsigned read;
+    for (int m = 0; m < sram_macro_count; m++) begin
+      read = kernel_a_cycle[first] - longint'(A_READ_LEAD);
+      a_tile = tile_read(read, m, 0);
+      c_tile = tile_read(read + longint'(C_READ_DELAY), m, 0);
+      found = a_tile >= 0 && c_tile >= 0 && (a_tile != c_tile || same_tile);
+      for (int k = 0; k < rows && found; k++) begin
+        read = kernel_a_cycle[first + k] - longint'(A_READ_LEAD);
+        found = tile_read(read, m, k) == a_tile;
+        for (int j = 0; j < step && found; j++)
+          found = tile_read(read + longint'(C_READ_DELAY + j), m, k) == c_tile;
+      end
+      if (found)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Passes from the watched A rows on the port. A pass is taken as moving
+  // (or fallback) from the SRAM reads, not from its gaps, so that the rate
+  // checks on the pass after a move see every gap of that pass.
   function automatic bit find_passes(string name, int count, output pass_t passes[$]);
     pass_t pass;
     longint unsigned gap;
@@ -1871,7 +1917,8 @@ module trf_tb;
         if (gap > pass.longest)
           pass.longest = gap;
       end
-      pass.moving = pass.late >= 2 || pass.longest > 10;
+      pass.bursts = pass.late >= 2 || pass.longest > 10;
+      pass.moving = reads_one_group(pass.first, 16, kernel_a.exists(pass.seq) && kernel_a[pass.seq] == pass.c);
       passes[p] = pass;
       if (pass.moving)
         kind = ", moving";
@@ -1928,9 +1975,11 @@ module trf_tb;
       kernel_a_seq.delete();
       kernel_a_cycle.delete();
       kernel_c.delete();
+      kernel_a.delete();
       kernel_load_accept.delete();
       kernel_load_last.delete();
       kernel_request_seq.delete();
+      sram_read_log.delete();
       open_window();
       kernel_watch = 1'b1;
 
@@ -2017,9 +2066,11 @@ module trf_tb;
     kernel_a_seq.delete();
     kernel_a_cycle.delete();
     kernel_c.delete();
+    kernel_a.delete();
     kernel_load_accept.delete();
     kernel_load_last.delete();
     kernel_request_seq.delete();
+    sram_read_log.delete();
     kernel_watch = 1'b1;
   endfunction
 
@@ -2078,7 +2129,7 @@ module trf_tb;
                                              pass.longest > start ? pass.longest : start)));
         end
         PASS_MOVES: begin
-          if (!pass.moving)
+          if (!pass.bursts)
             report_error($sformatf("%s reads A and C from one group but has %0d late A rows, the longest gap %0d",
                                    label, pass.late, pass.longest));
           if (start < longint'(step) || start > longint'(C_READ_DELAY + step))
@@ -2087,6 +2138,11 @@ module trf_tb;
         end
         default: ;
       endcase
+
+      if (pass.moving && rates[p] != PASS_MOVES && rates[p] != PASS_SHARED)
+        report_error($sformatf("%s reads A and C from one group at the SRAM pins, expected two groups", label));
+      else if (!pass.moving && (rates[p] == PASS_MOVES || rates[p] == PASS_SHARED))
+        report_error($sformatf("%s reads A and C from two groups at the SRAM pins, expected one", label));
     end
     $display("%s: A rows of passes 1 to %0d over%s cycles", name, passes.size(), spans);
     $display("FIGURE %s_longest_span %0d", figure, longest);
@@ -2228,6 +2284,118 @@ module trf_tb;
     check_tiles();
   endtask
 
+  // MOVES OF FEWER ROWS
+
+  // Span of a moving pass, first A row to last. The interface gives
+  // 2 x 15 x 16/LANES at 16 rows, and fewer rows are held to 2 x R x 16/LANES.
+  function automatic int move_span_bound(int rows);
+    if (rows == 16)
+      return 2 * 15 * step;
+    return 2 * rows * step;
+  endfunction
+
+  // Rate checks on the single move of one row count. Row r of a pass goes out
+  // step + 6 cycles after row r of the pass before at the earliest, and a row
+  // held only by that rule is not late. Over the three passes after the move,
+  // one row may come late, at most 10 cycles after the row before, while the
+  // moving pass's last C reads hold the port. With few rows it falls in the
+  // second pass after the move.
+  function automatic void check_move_rows(int rows, inout longint unsigned worst);
+    int unsigned seqs[$];
+    int firsts[$];
+    int late;
+    int index;
+    longint unsigned gap;
+    longint unsigned due;
+    longint unsigned longest;
+    longint unsigned span;
+    string label;
+    string late_rows;
+    string passes;
+
+    label = $sformatf("%0d-row move", rows);
+    for (int i = 0; i < kernel_a_seq.size(); i++)
+      if (i == 0 || kernel_a_seq[i] != kernel_a_seq[i - 1]) begin
+        seqs.push_back(kernel_a_seq[i]);
+        firsts.push_back(i);
+      end
+    if (seqs.size() != 4 || kernel_a_seq.size() != 4 * rows) begin
+      report_error($sformatf("%s: %0d A rows in %0d passes, expected 4 passes of %0d rows", label,
+                             kernel_a_seq.size(), seqs.size(), rows));
+      return;
+    end
+
+    // only the first pass finds C beside A
+    if (!reads_one_group(firsts[0], rows, 1'b0))
+      report_error($sformatf("%s: the first pass reads A and C from two groups at the SRAM pins, expected one", label));
+    for (int p = 1; p < 4; p++)
+      if (reads_one_group(firsts[p], rows, 1'b0))
+        report_error($sformatf("%s: pass %0d (op %0d) reads A and C from one group at the SRAM pins, expected two",
+                               label, p + 1, seqs[p]));
+
+    span = kernel_a_cycle[rows - 1] - kernel_a_cycle[0];
+    if (span > longint'(move_span_bound(rows)))
+      report_error($sformatf("%s: the moving pass sends its A rows over %0d cycles, more than %0d", label, span,
+                             move_span_bound(rows)));
+
+    // late rows of passes 2 to 4, each first row against the pass before
+    late = 0;
+    longest = 0;
+    late_rows = "";
+    for (int p = 1; p < 4; p++)
+      for (int k = 0; k < rows; k++) begin
+        index = firsts[p] + k;
+        gap = kernel_a_cycle[index] - kernel_a_cycle[index - 1];
+        due = kernel_a_cycle[index - 1] + longint'(step);
+        if (kernel_a_cycle[firsts[p - 1] + k] + longint'(step + 6) > due)
+          due = kernel_a_cycle[firsts[p - 1] + k] + longint'(step + 6);
+        if (kernel_a_cycle[index] > due) begin
+          late++;
+          if (gap > longest)
+            longest = gap;
+          late_rows = {late_rows, $sformatf(" pass %0d row %0d in cycle %0d (%0d after the row before, due in %0d);",
+                                            p + 1, k, kernel_a_cycle[index], gap, due)};
+        end
+      end
+    if (late > 1 || longest > 10)
+      report_error($sformatf("%s: %0d late A rows after the move, expected one at most, of at most 10 cycles:%s", label,
+                             late, late_rows));
+
+    passes = $sformatf("%0d to %0d", kernel_a_cycle[0], kernel_a_cycle[rows - 1]);
+    for (int p = 1; p < 4; p++)
+      passes = {passes, $sformatf(", %0d to %0d", kernel_a_cycle[firsts[p]], kernel_a_cycle[firsts[p] + rows - 1])};
+    $display("%s: A rows of passes 1 to 4 in cycles %s; %0d late, longest late gap %0d", label, passes, late,
+             longest);
+    if (longest > worst)
+      worst = longest;
+  endfunction
+
+  // The single move from reset at every row count. All three sources land in
+  // group 0, so the first MMA moves C and the other three run on the moved C.
+  task automatic move_rows_case();
+    longint unsigned worst;
+    worst = 0;
+    set_latency(4, 4);
+    set_ready(cache.request_ready, READY_ALWAYS);
+    set_ready(cache.store_ready, READY_ALWAYS);
+    for (int rows = 1; rows <= 16; rows++) begin
+      reset_dut();
+      send_shapes(rows, 64);
+      for (int t = 1; t < 4; t++)
+        send(op_load(t, 64'h0000_0000_0037_0000 + 64'(rows) * 64'h1000 + 64'(t) * 64'h400, 32'd64));
+      wait_idle();
+
+      watch_passes();
+      repeat (4)
+        send(op_mma(3, 1, 2));
+      wait_idle();
+      kernel_watch = 1'b0;
+      check_move_rows(rows, worst);
+      check_tiles();
+    end
+    $display("FIGURE move_rows_late_gap %0d", worst);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2278,3 +2446,25 @@ module trf_tb;
   end
 
 endmodule
+
+// Bound into every SRAM macro, so that the bench sees the reads at the macro
+// pins without naming the design's hierarchy.
+module trf_sram_read_watch (
+  input logic       rclk,
+  input logic       ren_in,
+  input logic [6:0] raddr_in
+);
+  int macro;
+
+  initial macro = trf_tb_pkg::add_sram_macro();
+
+  always @(negedge rclk)
+    if (trf_tb_pkg::sram_watch && ren_in === 1'b1)
+      trf_tb_pkg::note_sram_read(macro, raddr_in);
+endmodule
+
+bind fakeregfile_128x64 trf_sram_read_watch u_read_watch (
+  .rclk    (rclk),
+  .ren_in  (ren_in),
+  .raddr_in(raddr_in)
+);
