@@ -199,6 +199,11 @@ proc align_port_registers {call} {
       if {$target ne "NULL"} {
         $clock_iterm disconnect
         $clock_iterm connect $target
+        # The move changes the chains of the nets below it. With the chains
+        # of the round's start, two leaf buffers moved in one round can each
+        # take a net below the other and close a loop (trf-dense, release
+        # 4.2), so the nets are listed again.
+        set tree_nets [free_tree_nets]
       } elseif {$offset < -$::port_gate_limit} {
         # The buffer and its net need names of their own, or the netlist's readers refuse it.
         set label [regsub -all {[^A-Za-z0-9_]+} $gate_name _]_clock_delay${call}_$round

@@ -179,9 +179,11 @@ set slvt_gain {R 0.30 L 0.15}   ;# share of a cell's delay expected back as SLVT
 # A clock gate whose enable comes from an input port takes its setup time
 # out of the port's budget, and an RVT gate needs 57 ps of it at SS against
 # 34 ps for SLVT. Such gates become SLVT before the tree is built, so that
-# the tree balances their branches with the faster gate.
+# the tree balances their branches with the faster gate. A level that swaps
+# no paths to SLVT can still ask for these gates alone.
+set slvt_port_gates 0
 proc swap_port_gates_to_slvt {} {
-  if {$::slvt_swap_margin eq {}} return
+  if {$::slvt_swap_margin eq {} && !$::slvt_port_gates} return
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped {}

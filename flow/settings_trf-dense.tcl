@@ -16,6 +16,12 @@ set sram_halo_y 0.35
 # shorter length.
 set west_pin_reference views/trf.lef
 
+# CLOCK TREE
+# The store port's eight slice gates take their enable from cache_st_ready.
+# On this die their gating check was the worst path from the tree on, and
+# global route left it at -49.6 ps with RVT gates, where trf closes it.
+set slvt_port_gates 1
+
 # SPARE CELLS
 # trf's dense boxes with the north band's box moved down to this die's
 # north band.
