@@ -331,7 +331,8 @@ module trf_tb;
     end
 
     // SRAM reads are noted while A rows are watched
-    sram_watch = kernel_watch;
+    read_watch = kernel_watch;
+    watch_cycle = cycle;
 
     // op driver
     if (drop_op) begin
@@ -1850,9 +1851,9 @@ module trf_tb;
   // Tile that a macro reads in a cycle, or -1 when it reads no row `row` then
   function automatic int tile_read(longint unsigned when, int macro, int row);
     logic [6:0] address;
-    if (!sram_read_log.exists(when * 64 + longint'(macro)))
+    if (!read_log.exists(when * 64 + longint'(macro)))
       return -1;
-    address = sram_read_log[when * 64 + longint'(macro)];
+    address = read_log[when * 64 + longint'(macro)];
     return address[3:0] == 4'(row) ? int'(address[6:4]) : -1;
   endfunction
 
@@ -1867,7 +1868,7 @@ module trf_tb;
     int c_tile;
     bit found;
     longint unsigned read;
-    for (int m = 0; m < sram_macro_count; m++) begin
+    for (int m = 0; m < copies; m++) begin
       read = kernel_a_cycle[first] - longint'(A_READ_LEAD);
       a_tile = tile_read(read, m, 0);
       c_tile = tile_read(read + longint'(C_READ_DELAY), m, 0);
@@ -1979,7 +1980,7 @@ module trf_tb;
       kernel_load_accept.delete();
       kernel_load_last.delete();
       kernel_request_seq.delete();
-      sram_read_log.delete();
+      read_log.delete();
       open_window();
       kernel_watch = 1'b1;
 
@@ -2070,7 +2071,7 @@ module trf_tb;
     kernel_load_accept.delete();
     kernel_load_last.delete();
     kernel_request_seq.delete();
-    sram_read_log.delete();
+    read_log.delete();
     kernel_watch = 1'b1;
   endfunction
 
@@ -2446,25 +2447,3 @@ module trf_tb;
   end
 
 endmodule
-
-// Bound into every SRAM macro, so that the bench sees the reads at the macro
-// pins without naming the design's hierarchy.
-module trf_sram_read_watch (
-  input logic       rclk,
-  input logic       ren_in,
-  input logic [6:0] raddr_in
-);
-  int macro;
-
-  initial macro = trf_tb_pkg::add_sram_macro();
-
-  always @(negedge rclk)
-    if (trf_tb_pkg::sram_watch && ren_in === 1'b1)
-      trf_tb_pkg::note_sram_read(macro, raddr_in);
-endmodule
-
-bind fakeregfile_128x64 trf_sram_read_watch u_read_watch (
-  .rclk    (rclk),
-  .ren_in  (ren_in),
-  .raddr_in(raddr_in)
-);

@@ -260,21 +260,4 @@ package trf_tb_pkg;
     endfunction
   endclass
 
-  // SRAM READS
-
-  // Reads at the macro pins while sram_watch is set, keyed by cycle x 64 plus
-  // the macro's index. A bound watcher in every macro notes them.
-  bit sram_watch;
-  int sram_macro_count;
-  logic [6:0] sram_read_log[longint unsigned];
-
-  function automatic int add_sram_macro();
-    return sram_macro_count++;
-  endfunction
-
-  // Called at the falling edge, so the read happens in the next cycle.
-  function automatic void note_sram_read(int macro, logic [6:0] address);
-    sram_read_log[(cycle + 1) * 64 + longint'(macro)] = address;
-  endfunction
-
 endpackage
