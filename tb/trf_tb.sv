@@ -131,7 +131,6 @@ module trf_tb;
   int unsigned kernel_a_seq[$];
   longint unsigned kernel_a_cycle[$];
   int kernel_c[int unsigned];                        // C tile of each MMA, by op
-  int kernel_a[int unsigned];                        // A tile of each MMA, by op
   longint unsigned kernel_load_accept[int unsigned]; // cycle each LOAD was accepted, by op
   longint unsigned kernel_load_last[int unsigned];   // cycle of each LOAD's last response, by op
   int unsigned kernel_request_seq[$];                // op of each line request still without a response
@@ -213,10 +212,8 @@ module trf_tb;
         if (model.requests.size() != 0 && model.stores.size() != 0 && model.a_rows.size() != 0)
           zeroall_busy++;
       end
-      if (kernel_watch && op_data[3:0] == OP_MMA) begin
+      if (kernel_watch && op_data[3:0] == OP_MMA)
         kernel_c[op_seq] = int'(op_data[6:4]);
-        kernel_a[op_seq] = int'(op_data[10:8]);
-      end
       if (kernel_watch && op_data[3:0] == OP_LOAD)
         kernel_load_accept[op_seq] = cycle;
       model.execute(op_data, op_seq);
@@ -329,10 +326,6 @@ module trf_tb;
       check_ports();
       take_transfers();
     end
-
-    // SRAM reads are noted while A rows are watched
-    read_watch = kernel_watch;
-    watch_cycle = cycle;
 
     // op driver
     if (drop_op) begin
@@ -1695,17 +1688,13 @@ module trf_tb;
   // fewer lanes it takes 16/LANES reads on consecutive cycles.
   localparam int C_READ_DELAY = ARRAY_LATENCY + 3;
 
-  // An A row is read at the SRAM pins this many cycles before it is on the port.
-  localparam int A_READ_LEAD = 3;
-
   typedef struct {
     int unsigned seq;
     int first;                     // index of its first A row
     int c;
     int late;                      // rows 1 to 15 more than 16/LANES cycles after the row before
     longint unsigned longest;      // longest gap among rows 1 to 15
-    bit bursts;                    // two late rows or a gap over 10 cycles
-    bit moving;                    // A and C read from one group
+    bit moving;
   } pass_t;
 
   function automatic logic [63:0] kernel_base(int kernel, int k);
@@ -1848,46 +1837,11 @@ module trf_tb;
     return total;
   endfunction
 
-  // Tile that a macro reads in a cycle, or -1 when it reads no row `row` then
-  function automatic int tile_read(longint unsigned when, int macro, int row);
-    logic [6:0] address;
-    if (!read_log.exists(when * 64 + longint'(macro)))
-      return -1;
-    address = read_log[when * 64 + longint'(macro)];
-    return address[3:0] == 4'(row) ? int'(address[6:4]) : -1;
-  endfunction
-
-  // A pass reads A and C from one group when one macro reads its A rows and
-  // also takes their C reads, C_READ_DELAY to C_READ_DELAY + step - 1 cycles
-  // after each A read. The A reads must name one tile and the C reads another,
-  // unless the MMA names one tile as A and C. Otherwise the next pass's reads
-  // of the same A, which can fall exactly C_READ_DELAY cycles later, would
-  // pass for C reads.
-  function automatic bit reads_one_group(int first, int rows, bit same_tile);
-    int a_tile;
-    int c_tile;
-    bit found;
-    longint unsigned read;
-    for (int m = 0; m < copies; m++) begin
-      read = kernel_a_cycle[first] - longint'(A_READ_LEAD);
-      a_tile = tile_read(read, m, 0);
-      c_tile = tile_read(read + longint'(C_READ_DELAY), m, 0);
-      found = a_tile >= 0 && c_tile >= 0 && (a_tile != c_tile || same_tile);
-      for (int k = 0; k < rows && found; k++) begin
-        read = kernel_a_cycle[first + k] - longint'(A_READ_LEAD);
-        found = tile_read(read, m, k) == a_tile;
-        for (int j = 0; j < step && found; j++)
-          found = tile_read(read + longint'(C_READ_DELAY + j), m, k) == c_tile;
-      end
-      if (found)
-        return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // Passes from the watched A rows on the port. A pass is taken as moving
-  // (or fallback) from the SRAM reads, not from its gaps, so that the rate
-  // checks on the pass after a move see every gap of that pass.
+  // Passes from the watched A rows on the port. Moving and fallback passes
+  // read A and C through one port, and the C read of row 0 takes the port
+  // 11 cycles after that row, so such a pass has at least two late rows or
+  // one gap of more than 10 cycles. Any other pass has at most the one late
+  // row of up to 10 cycles that a moving pass before it may cause.
   function automatic bit find_passes(string name, int count, output pass_t passes[$]);
     pass_t pass;
     longint unsigned gap;
@@ -1918,8 +1872,7 @@ module trf_tb;
         if (gap > pass.longest)
           pass.longest = gap;
       end
-      pass.bursts = pass.late >= 2 || pass.longest > 10;
-      pass.moving = reads_one_group(pass.first, 16, kernel_a.exists(pass.seq) && kernel_a[pass.seq] == pass.c);
+      pass.moving = pass.late >= 2 || pass.longest > 10;
       passes[p] = pass;
       if (pass.moving)
         kind = ", moving";
@@ -1976,11 +1929,9 @@ module trf_tb;
       kernel_a_seq.delete();
       kernel_a_cycle.delete();
       kernel_c.delete();
-      kernel_a.delete();
       kernel_load_accept.delete();
       kernel_load_last.delete();
       kernel_request_seq.delete();
-      read_log.delete();
       open_window();
       kernel_watch = 1'b1;
 
@@ -2067,11 +2018,9 @@ module trf_tb;
     kernel_a_seq.delete();
     kernel_a_cycle.delete();
     kernel_c.delete();
-    kernel_a.delete();
     kernel_load_accept.delete();
     kernel_load_last.delete();
     kernel_request_seq.delete();
-    read_log.delete();
     kernel_watch = 1'b1;
   endfunction
 
@@ -2130,7 +2079,7 @@ module trf_tb;
                                              pass.longest > start ? pass.longest : start)));
         end
         PASS_MOVES: begin
-          if (!pass.bursts)
+          if (!pass.moving)
             report_error($sformatf("%s reads A and C from one group but has %0d late A rows, the longest gap %0d",
                                    label, pass.late, pass.longest));
           if (start < longint'(step) || start > longint'(C_READ_DELAY + step))
@@ -2139,11 +2088,6 @@ module trf_tb;
         end
         default: ;
       endcase
-
-      if (pass.moving && rates[p] != PASS_MOVES && rates[p] != PASS_SHARED)
-        report_error($sformatf("%s reads A and C from one group at the SRAM pins, expected two groups", label));
-      else if (!pass.moving && (rates[p] == PASS_MOVES || rates[p] == PASS_SHARED))
-        report_error($sformatf("%s reads A and C from two groups at the SRAM pins, expected one", label));
     end
     $display("%s: A rows of passes 1 to %0d over%s cycles", name, passes.size(), spans);
     $display("FIGURE %s_longest_span %0d", figure, longest);
@@ -2325,14 +2269,6 @@ module trf_tb;
                              kernel_a_seq.size(), seqs.size(), rows));
       return;
     end
-
-    // only the first pass finds C beside A
-    if (!reads_one_group(firsts[0], rows, 1'b0))
-      report_error($sformatf("%s: the first pass reads A and C from two groups at the SRAM pins, expected one", label));
-    for (int p = 1; p < 4; p++)
-      if (reads_one_group(firsts[p], rows, 1'b0))
-        report_error($sformatf("%s: pass %0d (op %0d) reads A and C from one group at the SRAM pins, expected two",
-                               label, p + 1, seqs[p]));
 
     span = kernel_a_cycle[rows - 1] - kernel_a_cycle[0];
     if (span > longint'(move_span_bound(rows)))

@@ -29,25 +29,6 @@ package trf_sram_count_pkg;
     end
   endfunction
 
-  // READ LOG
-  // While read_watch is set, every copy notes the address of each read by
-  // cycle and copy, keyed by cycle x 64 + copy, with the cycle count that the
-  // testbench keeps in watch_cycle.
-  bit read_watch;
-  longint unsigned watch_cycle;
-  int copies;
-  logic [6:0] read_log[longint unsigned];
-
-  function automatic int add_copy();
-    return copies++;
-  endfunction
-
-  // Called at the falling edge, for the read at the next rising edge.
-  function automatic void log_sram_read(int copy, logic enable, logic [6:0] address);
-    if (read_watch && enable === 1'b1)
-      read_log[(watch_cycle + 1) * 64 + longint'(copy)] = address;
-  endfunction
-
 endpackage
 
 module fakeregfile_128x64 (
@@ -78,13 +59,6 @@ module fakeregfile_128x64 (
 
   always @(posedge wclk)
     trf_sram_count_pkg::count_sram_write(wen_in, wmask_in);
-
-  int copy;
-
-  initial copy = trf_sram_count_pkg::add_copy();
-
-  always @(negedge rclk)
-    trf_sram_count_pkg::log_sram_read(copy, ren_in, raddr_in);
 
   // WRITE PORT
   // A read of the address written at the same edge returns the old word.
