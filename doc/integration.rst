@@ -11,8 +11,8 @@ and the design in the specification.
 The block comes in two speed grades with one footprint (section Speed
 grades) and a derivative for a shorter slot (section Derivatives). Except
 where those sections give the other levels', the figures below are those of
-release 4.1's layout of the 1.4 GHz grade ``trf``, which is placed and
-routed from the release's RTL. They come from the sign-off of run 038
+release 4.2's layout of the 1.4 GHz grade ``trf``, which is placed and
+routed from the release's RTL. They come from the sign-off of run 040
 on that layout or from the make report named beside them. Figures that rest
 on the SRAM's placeholder model (timing through the SRAMs, power and drop)
 are estimates.
@@ -49,15 +49,15 @@ either in the same slot of its floorplan without change.
 ============== ========= ======================= ============================== ======================
 Grade          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf``        1.4 GHz   4.1                     ``views/``                     038
-``trf-1500``   1.5 GHz   4.1                     ``views/trf-1500/``            038
+``trf``        1.4 GHz   4.2                     ``views/``                     040
+``trf-1500``   1.5 GHz   4.2                     ``views/trf-1500/``            040
 ============== ========= ======================= ============================== ======================
 
 Both grades are the same RTL, the same outline (305.64 by 76.41 um), the
 same pins with the same shapes on the same edges in the same order, the
 same SRAM places, supply grid and spare cells, and 16 scan chains. Each is
-placed and routed on its own, so the chains differ by one flop (17,148
-flops on trf, 17,147 on trf-1500, from each stitch report). The macro name
+placed and routed on its own, so the chains differ by one flop (17,144
+flops on trf, 17,143 on trf-1500, from each stitch report). The macro name
 in both LEFs is ``trf``. ``make GRADE=trf-1500 grades-check`` compares the
 1.5 GHz grade's LEF and pin order with ``views/trf.lef`` and
 ``views/pin_order.txt``: footprint, every pin's direction, use and shapes,
@@ -74,41 +74,40 @@ bins its cores loads the views of the grade it closes at. The SDC of
 budgets are the same in picoseconds, so a neighbour closed against trf's
 budgets needs no change.
 
-The figures of the 1.5 GHz grade that differ from trf's, from run 038. The
+The figures of the 1.5 GHz grade that differ from trf's are below. The
 clock figures come from ``make clock-report`` and ``make GRADE=trf-1500
 clock-report`` (``build/trf-1500/views/clock_SS.rpt`` and ``clock_FF.rpt``),
 measured as for trf in the section Clock, without derates, in ps, the SLVT
 counts from ``make vt-report`` and the leakage from ``make
-power-units-report`` on run 038's power table. Power, drop and every path
-through an SRAM are estimates.
+power-units-report`` on run 040's power table, and the slack and power
+from run 040's sign-off (setup SS +9.8 and +10.8 ps, hold FF +9.9 and +9.2
+ps, 185.2 and 196.3 mW on the workload).
 
 ======================================= ================ ================
 Figure                                  trf              trf-1500
 ======================================= ================ ================
 Clock period, functional                714 ps           666 ps
-Register insertion delay at SS, late    278.8 to 359.0   283.0 to 337.1
-Mean register insertion at SS, late     302.1            305.2
-Register insertion delay at FF, late    163.6 to 222.0   165.3 to 207.4
-Mean register insertion at FF, late     182.4            184.5
-Port registers from the mean, SS late   26.6 ps          17.9 ps
-Setup slack SS, hold slack FF           +11.6, +11.6 ps  +10.4, +10.3 ps
-Power on the workload                   184.6 mW         196.2 mW
-Logic leakage, typical                  28.7 uW          32.4 uW
-Static drop, VDD and VSS                2.53%, 1.98%     2.73%, 2.12%
-SLVT cells                              0                25 (0.03%)
+Register insertion delay at SS, late    310.1 to 362.6   283.0 to 353.9
+Mean register insertion at SS, late     330.4            313.2
+Register insertion delay at FF, late    188.3 to 230.8   172.9 to 221.3
+Mean register insertion at FF, late     202.7            191.5
+Port registers from the mean, SS late   32.2 ps          16.5 ps
+Logic leakage, typical                  28.4 uW          32.6 uW
+SLVT cells                              0                84 (0.10%)
 ======================================= ================ ================
 
-A core whose tree drives either grade can keep one clock latency for the
-slot: the two grades' mean register insertion delays lie 3.1 ps apart at SS
-and 2.1 ps at FF (section Clock). The faster grade's 25 SLVT cells are the
-19 clock gates of the port banks whose enables come from input ports, which
-take their setup time out of the port budgets, five buffers on input paths
-(the input buffers of ``cache_rsp_valid`` and ``op_data[1]`` and hold
-buffers behind ``op_data[39]``, ``op_data[57]`` and ``scan_in[3]``) and one
-register of the adder's first stage in lane 0. Its logic leaks 3.7 uW
-more than trf's, 0.7 uW of it in the SLVT cells (``make GRADE=trf-1500
-power-units-report`` on the power table of run 038). Its drop stays within
-the block's 3% share at its own power, with the same bumps.
+The two grades' mean register insertion delays differ by 17.2 ps at SS and
+11.2 ps at FF, so a core that takes either grade in one slot must set the
+clock latency of the grade it places (section Clock). The faster grade's 84
+SLVT cells are the 19 clock gates of the port banks whose enables come from
+input ports, which take their setup time out of the port budgets, 47 port
+buffers (the input buffers of ``cache_rsp_valid``, ``scan_in[13]`` and 41
+``op_data`` bits, and four hold buffers) and 18 cells of logic, 13 of them
+registers and eight of them in the lanes' adders. Its logic leaks 4.3 uW
+more than trf's, 1.8 uW of it in the SLVT cells (``make GRADE=trf-1500
+power-units-report`` on the power table of run 040). Run 040's IR check
+keeps its drop within the block's 3% share at its own power, with the same
+bumps.
 
 Derivatives
 -----------
@@ -122,7 +121,7 @@ block 68.58 um of depth takes ``trf-dense``; one that leaves 76.41 um takes
 ============== ========= ======================= ============================== ======================
 Level          Clock     Release, commit         Views                          Sign-off run
 ============== ========= ======================= ============================== ======================
-``trf-dense``  1.4 GHz   4.1                     ``views/trf-dense/``           038
+``trf-dense``  1.4 GHz   4.2                     ``views/trf-dense/``           040
 ============== ========= ======================= ============================== ======================
 
 Its views are built by ``make GRADE=trf-dense views`` into
@@ -152,34 +151,35 @@ edge), and sign-off's frozen check holds its pin order to trf's final DEF.
 
 The supply grid keeps trf's straps and pitches. The bumps keep their 50 um
 pitch, with each rail's two bump rows at y 9.29 and 59.29 um, and
-``signoff/trf-dense.toml`` lists the feed points. The figures that differ
-from trf's come from run 038, and the clock and leakage figures from
-``make GRADE=trf-dense`` with ``clock-report`` and ``power-units-report``,
-in the units of the section Clock. Power, drop and every path through an
-SRAM are estimates.
+``signoff/trf-dense.toml`` lists the feed points. The clock, SLVT and
+leakage figures that differ from trf's come from ``make GRADE=trf-dense``
+with ``clock-report``, ``vt-report`` and ``power-units-report`` (on run
+040's power table), in the units of the section Clock. In run 040's
+sign-off trf-dense reads setup SS +13.9 ps, hold FF +8.1 ps, 186.1 mW on
+the workload and a VDD drop of 2.87% (trf 2.53%). Its IR check keeps the derivative's drop within the block's 3%
+share.
 
 ======================================= ================ ================
 Figure                                  trf              trf-dense
 ======================================= ================ ================
 Die                                     305.64 x 76.41   305.64 x 68.58
-Register insertion delay at SS, late    278.8 to 359.0   289.1 to 356.6
-Mean register insertion at SS, late     302.1            315.2
-Register insertion delay at FF, late    163.6 to 222.0   166.3 to 235.2
-Mean register insertion at FF, late     182.4            193.1
-SRAM clock pins at SS, late, mean       220.0            233.7
-Setup slack SS, hold slack FF           +11.6, +11.6 ps  +9.7, +9.9 ps
-Power on the workload                   184.6 mW         186.2 mW
-Logic leakage, typical                  28.7 uW          29.9 uW
-Static drop, VDD and VSS                2.53%, 1.98%     2.86%, 2.03%
+Register insertion delay at SS, late    310.1 to 362.6   277.4 to 362.1
+Mean register insertion at SS, late     330.4            320.0
+Register insertion delay at FF, late    188.3 to 230.8   171.6 to 218.9
+Mean register insertion at FF, late     202.7            191.6
+SRAM clock pins at SS, late, mean       247.3            238.3
+Logic leakage, typical                  28.4 uW          29.7 uW
+of which SLVT                           0                0.53 uW
+SLVT cells                              0                19 (0.02%)
 ======================================= ================ ================
 
-The mean register insertion delays differ by 13.1 ps at SS and 10.7 ps at
+The mean register insertion delays differ by 10.4 ps at SS and 11.1 ps at
 FF, so a core that hosts both outlines must set the clock latency of each
-(section Clock). Like trf, the derivative has no SLVT cells (``make
-GRADE=trf-dense vt-report``). The drop on VDD is 0.3 points higher than
-trf's, since about the same power comes from the same bumps over a
-shorter die. It stays under the block's 3% share but lies 0.01 points over
-the project's aim of 2.85%.
+(section Clock). The derivative's 19 SLVT cells are the clock gates of the
+port banks whose enables come from input ports, as on trf-1500. The flow
+makes them SLVT before the tree is built, because on this die the store
+port's slice gates, whose enable is ``cache_st_ready``, missed their gating
+check with RVT gates. They leak 0.53 uW.
 
 Clock
 -----
@@ -196,40 +196,39 @@ than the neighbours' port registers by the block's mean insertion delay, so
 that the block's registers and the neighbours' see the same edge, which the
 port budgets assume. ``make clock-report`` writes the figures below into
 ``build/trf/views/clock_SS.rpt`` and ``clock_FF.rpt``, measured from the
-``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (33.0 ps of slew at SS,
-15.7 ps at FF), without derates, in ps.
+``clk`` pin driven by a ``BUFx4_ASAP7_75t_R`` (32.9 ps of slew at SS,
+15.6 ps at FF), without derates, in ps.
 
 ======= ===================== ======== ======== ======== ======== ========
 Corner  Sinks                 Arrival  Min      Mean     Max      Spread
 ======= ===================== ======== ======== ======== ======== ========
-SS      17,302 registers      early    263.7    283.6    340.7    77.0
-SS      17,302 registers      late     278.8    302.1    359.0    80.2
-SS      32 SRAM clock pins    early    148.6    211.7    283.9    135.3
-SS      32 SRAM clock pins    late     152.0    220.0    297.4    145.4
-FF      17,302 registers      early    156.1    172.9    212.9    56.9
-FF      17,302 registers      late     163.6    182.4    222.0    58.3
-FF      32 SRAM clock pins    early    88.7     131.9    172.8    84.1
-FF      32 SRAM clock pins    late     90.6     136.9    181.2    90.6
+SS      17,298 registers      early    292.1    311.3    345.0    52.9
+SS      17,298 registers      late     310.1    330.4    362.6    52.6
+SS      32 SRAM clock pins    early    186.3    238.5    297.8    111.5
+SS      32 SRAM clock pins    late     191.8    247.3    315.1    123.4
+FF      17,298 registers      early    178.8    192.3    221.0    42.2
+FF      17,298 registers      late     188.3    202.7    230.8    42.5
+FF      32 SRAM clock pins    early    116.9    151.1    185.8    68.8
+FF      32 SRAM clock pins    late     120.8    156.8    195.8    75.0
 ======= ===================== ======== ======== ======== ======== ========
 
-Early and late differ by 3 to 7% even without derates, because the timer
+Early and late differ by 3 to 6% even without derates, because the timer
 takes a smaller net load for early arrivals. The report also lists both with
-the block's 5% derates, and the 2,889 port registers on their own. Their
-mean lies 0.3 ps after the mean of all registers at SS, and every port
-register lies within 26.6 ps of the mean of all registers (late, without
+the block's 5% derates, and the 2,893 port registers on their own. Their
+mean lies 0.2 ps before the mean of all registers at SS, and every port
+register lies within 32.2 ps of the mean of all registers (late, without
 derates). Sign-off allows 5% of the mode's period (35.7 ps in the
 functional mode and 250 ps in shift), and the project aims at 30 ps.
-Sign-off's own figures for the port registers in run 038 are 29.8 ps in the
-functional mode and 56.8 ps in shift at SS, taken from its own mean of
-306.8 ps.
+trf's port registers therefore lie 2.2 ps outside the project's aim in this
+measure. Sign-off's own measure in run 040 gives 33.8 ps in both modes at SS.
 
-The registers spread over 80.2 ps at SS, against 49.3 ps on the layout of
+The registers spread over 52.6 ps at SS, against 49.3 ps on the layout of
 releases 1.3 and 1.3.1 and the project's aim of 40 ps. ``make clock-trace``
 (``build/trf/views/clock_trace.rpt``) puts the latest registers behind the
-sequencer's two read address gates, each with 56 registers over about
-100 um, and behind the sequencer's write-back valid gate and the store's
-port metadata gate, each with about 130 registers over 135 um. The middle
-98% of the registers lie within 44.0 ps of each other.
+store's port metadata gate (128 registers over 117 um), the sequencer's two
+read address gates (56 registers each, over 85 and 99 um) and its
+write-back gate (72 registers over 96 um). The middle 98% of the registers
+lie within 37.0 ps of each other.
 
 The SRAM clock pins are tapped ahead of the registers that drive their
 inputs, which is why their insertion delay is shorter. The flow aims the
@@ -295,8 +294,8 @@ Every signal port but ``clk`` has a buffer of its own placed near its pin,
 and the net between pin and buffer is held through every later repair. A
 neighbour's driver therefore sees one buffer input, and each output is
 driven by one buffer. The pins stand too close for every buffer to sit
-beside its own pin, so on release 4.1's layouts an input's buffer lies up
-to about 30 um from its pin and an output's up to 50 um. The 19 op bits that no
+beside its own pin, so on release 4.2's layouts an input's buffer lies up
+to about 37 um from its pin and an output's up to 47 um. The 19 op bits that no
 format names are the exception, since they have no load and so no buffer.
 Before release 4.1 the placement's own buffering could put the first cell
 up to 128 um from a pin.
@@ -376,13 +375,14 @@ neighbour's chain is the chip's to add.
 ====== ============ ==================
 Chains Flops each   ``scan_out[i]``
 ====== ============ ==================
-0-11   1,072        ``scan_in[i]`` as shifted in
-12-15  1,071        ``scan_in[i]`` inverted
+0-7    1,072        ``scan_in[i]`` as shifted in
+8-15   1,071        ``scan_in[i]`` inverted
 ====== ============ ==================
 
-The lengths come from the stitch report (``build/trf/stitch/chains.rpt``)
-and the polarities from the scan check's chain list
-(``build/trf/checks/scan/chains.txt``), 17,148 flops in all. The
+The lengths come from the stitch report (``build/trf/stitch/chains.rpt``),
+17,144 flops in all, and the polarities follow from them, since the
+inverters on a chain come in pairs. The scan check's chain list
+(``build/trf/checks/scan/chains.txt``) gives each chain's inversions. The
 154 spare flops are on no chain.
 
 ``scan_en`` high selects shift and also enables every clock gate. It is held
@@ -390,9 +390,8 @@ low in functional mode, where sign-off does not time it. The flow gives it a
 maximum delay of 2.7 ns from the clock edge, 390 ps outside included, so
 that its buffer tree stays well inside the shift budget. The shift mode runs at
 200 MHz (5.0 ns) with the same uncertainty, derates, drivers and loads as the
-functional mode and 2.0 ns outside every port, ``scan_en`` included. Setup
-slack in shift is +1,119.2 ps at SS (run 038). ``scan_en`` must therefore
-change only while the clock runs at the shift period, and the capture cycle after a
+functional mode and 2.0 ns outside every port, ``scan_en`` included.
+``scan_en`` must therefore change only while the clock runs at the shift period, and the capture cycle after a
 shift runs at 200 MHz too.
 
 Spare cells
@@ -406,8 +405,8 @@ west half of the north band (sequencer) and along the south edge (lane
 controls), and none lies within 5 um of an SRAM pin edge. Every control
 register has at least one spare flop and four spare gates within 20 um
 (``make spare-report``, section Spare cells of the specification). On
-release 4.1's layout the report finds at least 2 spare flops and 18 spare
-gates within 20 um of each of the 2,138 control registers, the fewest at the
+release 4.2's layout the report finds at least 2 spare flops and 25 spare
+gates within 20 um of each of the 2,134 control registers, the fewest at the
 sequencer's read address registers.
 
 ============= ======================= ===== =======================================================
@@ -432,7 +431,7 @@ with NN the cluster's number (``spare_c07_nand2_1``). The report
 ``build/trf/spares/spare_report.rpt`` lists every cluster's place, and the
 insertion record (``build/trf/spares/spares.csv``) every cell's. The cells
 are placed fixed, and the flow never sizes, moves, buffers or removes them.
-Release 4.1's layouts use none of them.
+Release 4.2's layouts use none of them.
 
 A metal-only change uses them as follows:
 
@@ -484,24 +483,18 @@ The block's share of the static drop is 3% on each rail, from the bumps to the
 cell rails. The package and bumps lie outside that share and must come from
 the chip's own budget, because the drops add.
 
-==================================== ==================== ==========
-Figure (*estimate*)                  Value                Source
-==================================== ==================== ==========
-Power on the workload                184.6 mW             run 038
-of which the 16 SRAMs                147.2 mW             run 038
-Static drop, VDD                     2.53% (17.7 mV)      run 038
-Static drop, VSS                     1.98% (13.9 mV)      run 038
-==================================== ==================== ==========
+In run 040 trf drew 185.2 mW on the workload (clock network 8.47 mW), with
+a static VDD drop of 2.53%. Its IR check passed on every level against the
+3% share.
 
 The stores run drew 158.2 mW on release 1.3's layout (record 022). It was
-not measured again on release 4.1's.
+not measured again on release 4.2's.
 
-All these figures rest on the SRAM's placeholder model. The analysis gives
+Power and drop rest on the SRAM's placeholder model. The analysis gives
 each SRAM the power of its placeholder Liberty, 7.7 mW, plus the 1.5 mW of
 the limits, about 9.2 mW in all, where the requirements give 1.5 mW. The
 drop is therefore pessimistic, most of all around the SRAMs, and the worst
-VDD point is at the east-most SRAM (``u_group_1.g_slice[7]``). With 1.5 mW
-per SRAM the workload would draw about 61 mW. Most of the drop at that SRAM
+VDD point is at the east-most SRAM (``u_group_1.g_slice[7]``). Most of the drop at that SRAM
 lies in the M8 straps that carry the current east from the last VDD bump column at
 x 265.3 um, and in M9 (run 008), so a chip with a bump column nearer the east
 edge lowers it.
@@ -513,7 +506,7 @@ The die is 305.64 by 76.41 um. The rows span its full width but leave one
 row of sites (0.27 um) empty at the north and south edges, so the core runs
 from y 0.27 to 76.14 um, 281 rows of 5,660 sites (23,189 um2). The
 routed cells (standard cells without taps and fill, and the SRAMs) fill
-71.7% of it (cell areas from ``make vt-report`` and the SRAMs' LEF size),
+72.4% of it (cell areas from ``make vt-report`` and the SRAMs' LEF size),
 the 1,309 spare cells with 0.68% (``make spare-report``). The core's edge rails, VSS on the south core edge and VDD on
 the north one, and the via stacks on them lie at least 243 nm inside the
 outline.
@@ -521,7 +514,7 @@ outline.
 No shape on any layer lies beyond the outline: rails, stacks, straps, fill,
 pins and labels end at or inside the die on all four edges. ``make
 outline-check`` reads every layer of the flattened GDS against the DEF's
-die and found none on release 4.1's layout. An abutting block needs no
+die, and it passed on each level in run 040's own checks. An abutting block needs no
 clearance from this block beyond what the LEF shows. The M8 and M9 straps and supply pins
 run from y 0.261 to 76.149 um and reach the east and west edges.
 
@@ -573,44 +566,45 @@ runs of 1.2.1, 1.3 and 1.3.1 fail on both rows (records 020, 023 and 026).
 Both stand in ``signoff/pending``, each with an own check in its place.
 Release 2.0's 1.5 GHz grade has the same two rows of its own (run 029), and
 release 3.0's derivative ``trf-dense`` too (runs 033 and 034). Run 036 read
-both causes again on each of release 4.0's three layouts, and run 038 on
-release 4.1's, where ``make drc-sram-check`` passed on each level's markers.
+both causes again on each of release 4.0's three layouts, run 038 on
+release 4.1's, where ``make drc-sram-check`` passed on each level's markers,
+and run 040 on release 4.2's.
 
 ================================ ============================================== ==============================================
 Item                             Figure                                         What the integrator does
 ================================ ============================================== ==============================================
-``trf:drc:rule/M4.S.2``          230 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
-                                 038), each between a signal pin and a          kit's ``fakeregfile_128x64`` abstract is
+``trf:drc:rule/M4.S.2``          260 markers inside the SRAM's abstract (run    Expect them in the chip's DRC wherever the
+                                 040), each between a signal pin and a          kit's ``fakeregfile_128x64`` abstract is
                                  stripe, 24 nm against 40 nm                    used. Only a corrected abstract clears them
-``trf:rtl``                      446 registers of the netlist (the layout's     Use ``make equiv``'s proof of the final
-                                 register copies and the four ``array_b_row``   netlist against the RTL (both jobs), or an
-                                 port registers) and 9 of the RTL unpaired,     equivalence tool that pairs register copies
-                                 5,616 next states reported as differing
-``trf-1500:drc:rule/M4.S.2``     260 markers inside the SRAM's abstract (run    As for trf
-                                 038), the same pin and stripe pairs
-``trf-1500:rtl``                 442 registers of the netlist and 5 of the RTL  Use ``make GRADE=trf-1500 equiv``'s proof, as
-                                 unpaired, 5,365 next states reported as        for trf
+``trf:rtl``                      437 registers of the netlist (the layout's     Use ``make equiv``'s proof of the final
+                                 register copies) and 5 of the RTL unpaired,    netlist against the RTL (both jobs), or an
+                                 5,620 next states reported as differing        equivalence tool that pairs register copies
+``trf-1500:drc:rule/M4.S.2``     224 markers inside the SRAM's abstract (run    As for trf
+                                 040), the same pin and stripe pairs
+``trf-1500:rtl``                 440 registers of the netlist (with the four    Use ``make GRADE=trf-1500 equiv``'s proof, as
+                                 ``array_b_row`` port registers) and 9 of the   for trf
+                                 RTL unpaired, 5,488 next states and the
+                                 output ``array_b_row[0]`` reported as
                                  differing
 ``trf-dense:drc:rule/M4.S.2``    234 markers inside the SRAM's abstract (run    As for trf
-                                 038), the same pin and stripe pairs
-``trf-dense:rtl``                448 registers of the netlist (with the four    Use ``make GRADE=trf-dense equiv``'s proof, as
-                                 ``array_b_row`` registers) and 9 of the RTL    for trf
-                                 unpaired, 5,490 next states reported as
+                                 040), the same pin and stripe pairs
+``trf-dense:rtl``                441 registers of the netlist and 5 of the RTL  Use ``make GRADE=trf-dense equiv``'s proof, as
+                                 unpaired, 5,679 next states reported as        for trf
                                  differing
 ================================ ============================================== ==============================================
 
 Every level also misses the project's own clock spread aim, which no limit
-sets: its registers spread over 80.2 ps (trf), 54.1 ps (trf-1500) and
-67.6 ps (trf-dense) at SS against 40 ps (``make clock-report``, late, without
-derates). Their port registers meet the 30 ps aim in the functional mode,
-at most 26.6, 17.9 and 22.6 ps from the mean in the same reports, and
-29.8, 19.0 and 19.9 ps in sign-off's own measure (run 038). In shift
-sign-off puts them at most 56.8, 32.9 and 44.3 ps from the mean, against
-250 ps allowed.
-The spread lies inside the block and is covered by its own sign-off timing.
+sets: its registers spread over 52.6 ps (trf), 70.9 ps (trf-1500) and
+84.7 ps (trf-dense) at SS against 40 ps (``make clock-report``, late, without
+derates). In the functional mode their port registers lie at most 32.2, 16.5
+and 22.8 ps from the mean in the same reports, so trf's miss the 30 ps aim
+but stay inside sign-off's 35.7 ps. Sign-off's own measure in run 040 gives
+33.8, 20.3 and 22.5 ps in the functional mode and 33.8, 41.0 and 42.2 ps in
+shift. The spread lies inside the block and is covered by
+its own sign-off timing.
 
-Apart from this, the kit's DRC deck reported 58,020 markers in 14 other
-rules on trf (run 038), on the 50 of 248 windows that it samples, and
+Apart from this, the kit's DRC deck reported 57,968 markers in 13 other
+rules on trf (run 040), on the 50 of 248 windows that it samples, and
 sign-off puts every one in a rule that stock blocks of the kit also break.
 On release 1.3.1's layout it reported 57,345 markers in 13 such rules (run
 025). A chip's DRC will show such markers in every block of this kit.

@@ -13,7 +13,9 @@ changes the rename unit and the sequencer so that an accumulator in its
 source's group moves also while passes on it are in flight (record 035),
 and lays out all three levels afresh. Release 4.1
 changes the sequencer so that such moving passes run at half rate again
-(record 037), and lays out the three levels afresh once more. The die is
+(record 037), and release 4.2 so that the pass after a move has one late A
+row of at most 10 cycles at every row count (record 039). Each lays out the
+three levels afresh. The die is
 fixed in the flow's settings. The core is inset by one row at the north and
 south edges (305.64 by 75.87 um, 23,189 um2): the scan netlist and SRAMs
 fill 62.6% of it when it is planned (release 1.1's netlist), and the routed
@@ -23,8 +25,8 @@ RTL, so it needed no RTL option to add a register, and its routed cells and
 SRAMs fill 71.0% of the core (run 029). Release 3.0 (trf-dense) changes no
 RTL either and puts the same design in a 305.64 by 68.58 um die.
 
-The RTL is at full size (``LANES`` = 16), with 51,802 synthesized cells in
-release 4.1 and 76,528 placed in trf, the spare cells among them. The testbench with
+The RTL is at full size (``LANES`` = 16), with 51,762 synthesized cells in
+release 4.2 and 78,790 placed in trf, the spare cells among them. The testbench with
 its reference model (12 runs) passes at 16, 8 and 4 lanes, and coverage and
 mutants (30 of 30 and 20 of 20 control mutants caught) include the SRAM
 accesses that the SRAM model counts.
@@ -32,6 +34,85 @@ accesses that the SRAM model counts.
 Each release is named by its commit on ``main``. The releases table, with
 the sign-off and release run of each, is in Palembang-TRF, section
 Releases.
+
+Release 4.2
+-----------
+
+Release 4.2 is the commit that adds run 040's rows of ``runs/signoff.csv``
+(sign-off run 040 on commit 7ce5f00; the README's releases table names it).
+It changes the RTL and the flow that all three levels are built from, and
+lays out each level afresh from synthesis. The outline, pins and pin order
+of every level are those of release 4.1 (their LEFs and pin orders are
+byte-identical).
+
+- Late row after a move (record 039). A pass that reads A and C from one
+  group also holds its last A row while more than 10 - 2 x 16/``LANES`` of
+  its C reads are due on that group. The passes after a move then have at
+  most one late A row, at most 10 cycles after the row before, at every row
+  count (worst 10, 9 and 7 cycles at 16, 8 and 4 lanes, against 12, 13 and
+  15 on release 4.1 at 11, 6 and 3 rows). Moving passes of 16 rows keep 26,
+  52 and 115 cycles, and those of R rows below 16 stay within 2 x R x
+  16/``LANES`` cycles, which short moves at 8 and 4 lanes now use (a 2-row
+  move at 4 lanes spans 15 cycles instead of 4). Kernel 2 keeps 0.855 C
+  rows per cycle at 16 lanes.
+- Documents. The interface's Throughput paragraph gives the bound below 16
+  rows, the wait of the last row and the late row that falls in the second
+  pass after the move with few rows. The specification's Read and write
+  ports subsection gives the reasons for both bounds.
+- Bench. The review run adds the single move from reset at every row count
+  from 1 to 16, which fails on release 4.1's RTL.
+- Flow. Port register alignment in the clock tree stage lists the tree's
+  nets again after each move, since two leaf buffers moved in one round
+  could close a clock loop. trf-dense makes its 19 input-port clock gates
+  SLVT before the tree, as trf-1500 does, which its store port's gating
+  check needed.
+
+The figures below come from the clean sign-off of the three levels at
+commit 7ce5f00 (run 040). Figures marked (e) rest on the SRAM's
+typical-only model.
+
+=========================================== =============== =============== =================
+Figure (sign-off unless noted)              trf             trf-1500        trf-dense
+=========================================== =============== =============== =================
+Setup slack, functional, SS (e)             +9.8 ps         +10.8 ps        +13.9 ps
+Hold slack, FF (e)                          +9.9 ps         +9.2 ps         +8.1 ps
+Hold slack, SS, SRAM check at 79 ps (e)     +33.4 ps        +21.1 ps        +27.9 ps
+Setup slack, shift, SS (e)                  +1,099.7 ps     +1,171.5 ps     +1,033.0 ps
+Port registers from the mean, func / shift  33.8 / 33.8 ps  20.3 / 41.0 ps  22.5 / 42.2 ps
+Register clock spread, SS (clock report)    52.6 ps         70.9 ps         84.7 ps
+Power on the workload (e)                   185.2 mW        196.3 mW        186.1 mW
+Clock network power (e)                     8.47 mW         8.62 mW         8.34 mW
+Static drop, VDD (e)                        2.53%           2.68%           2.87%
+Synthesized cells                           51,762          53,575          51,762
+Placed cells                                78,790          80,463          79,815
+Cell area                                   12,291 um2      12,369 um2      12,374 um2
+Utilisation                                 72.9%           73.2%           81.6%
+SLVT cells (own)                            0               84              19
+Wire length                                 525,879 um      532,740 um      545,334 um
+=========================================== =============== =============== =================
+
+Open at release 4.2
+~~~~~~~~~~~~~~~~~~~
+
+- No level is signed off. drc M4.S.2 (260, 224 and 234 markers inside the
+  SRAM abstract) and sign-off's RTL check (437, 440 and 441 gated layout
+  copies unpaired) stand as ``tool:`` rows of each level, with ``make
+  drc-sram-check`` and ``make equiv`` standing in. Release 4.2's release
+  runs were not made.
+- The register clock spread is 52.6, 70.9 and 84.7 ps at SS against the
+  40 ps aimed at. trf's port registers lie 33.8 ps from the mean and the
+  shift port registers of trf-1500 and trf-dense 41.0 and 42.2 ps, against
+  the project's 30 ps (sign-off's bars are met).
+- Hold at FF is +9.9, +9.2 and +8.1 ps, under the ECO stage's own 11 ps
+  margin on every level (sign-off's bar is met).
+- The SRAM clock taps miss their aimed lead of 50 ps on some write clocks;
+  on trf-dense the least lead after the ECO stage is 3.7 ps at SS and -2.4
+  ps at FF in the flow's own figures. Hold is met at every corner.
+- trf-dense's VDD drop is 2.87%, 0.02 points over the 2.85% aim.
+- The kernel sections class moving passes by their gaps, so their check of
+  the pass after a move cannot fail (record 039).
+- A ``LOAD`` into the group of a pass's C holds back the pass's start even
+  when the ``LOAD`` is younger. The interface states it; it is not repaired.
 
 Release 4.1
 -----------

@@ -52,6 +52,11 @@ Run Stage reached                 Commit      WNS (ps) TNS (ps) Hold (ps) Overfl
 038 sign-off trf, clean clone     c946588     +11.6    0        +11.6     0         230     12,137
 038 sign-off trf-1500, clean      c946588     +10.4    0        +10.3     0         260     12,123
 038 sign-off trf-dense, clean     c946588     +9.7     0        +9.9      0         234     12,296
+039 trf-dense, RVT port gates     afcf0d0     -49.6    -609     +7.8      0         n/a     12,268
+039 trf-dense, SLVT port gates    4a0dbeb     +9.9     0        +11.0     0         0       12,374
+040 sign-off trf, clean clone     7ce5f00     +9.8     0        +9.9      0         260     12,291
+040 sign-off trf-1500, clean      7ce5f00     +10.8    0        +9.2      0         224     12,369
+040 sign-off trf-dense, clean     7ce5f00     +13.9    0        +8.1      0         234     12,374
 === ============================= =========== ======== ======== ========= ========= ======= =============
 
 Synthesis slack is before any repair, with ideal clocks and wires by fanout.
@@ -118,3 +123,5 @@ Records
 - ``036-release-4.0-signoff.rst``: the clean sign-off and record of the three levels laid out afresh for release 4.0
 - ``037-half-rate-moves-and-sram-hold.rst``: moving passes back to half rate, the lone C read section, the SRAM hold check derated at SS, and the layout trials of the three levels
 - ``038-release-4.1-signoff.rst``: the two clean sign-offs of release 4.1, the own checks that failed in the first and their fixes in the flow (SRAM clock leads at placement, port buffers near the pins)
+- ``039-late-row-at-every-row-count.rst``: the last-row hold of moving passes, the move-rows bench section, the SRAM-read classification refused by sign-off, trf-dense's SLVT port gates and the clock tree loop
+- ``040-release-4.2-signoff.rst``: the clean sign-off of the three levels for release 4.2, its first run failing the design check
