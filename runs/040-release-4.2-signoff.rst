@@ -75,7 +75,7 @@ of record 039.
 
 CI (``.ci/run`` on a clean clone of commit 7ce5f00, only ``PATH`` and an
 empty home folder) was started at the end of the run, while the sign-off
-clones ran their own checks.
+clones ran their own checks, and passed 32 of 32 steps in 59 minutes.
 
 What was not run: the release runs (``signoff run ... --release``) of
 release 4.2, as for releases 4.0 and 4.1.
